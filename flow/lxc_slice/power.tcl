@@ -11,13 +11,36 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# STRAPS BESIDE THE MACRO COLUMNS
+# The rails of the pin channels and gaps end at the macro halos and were fed from one side only,
+# so the macro clock buffers there saw 10 mV. A strap pair just outside each macro edge feeds the
+# rail ends.
+set chip [ord::get_db_block]
+set core_left [expr {[[$chip getCoreArea] xMin] / 1000.0}]
+set core_right [expr {[[$chip getCoreArea] xMax] / 1000.0}]
+set macro_edges {}
+foreach inst [$chip getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} continue
+    set box [$inst getBBox]
+    lappend macro_edges [list west [expr {[$box xMin] / 1000.0}]] [list east [expr {[$box xMax] / 1000.0}]]
+}
+foreach edge [lsort -unique $macro_edges] {
+    lassign $edge side x
+    set strap_left [expr {$side eq "west" ? $x - 1.112 : $x + 0.8}]
+    if {$strap_left < $core_left + 0.3 || $strap_left + 0.312 > $core_right - 0.3} continue
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10 -offset [expr {$strap_left - $core_left}] -number_of_straps 1
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # TILE BUFFER MACROS
-# The M5 straps cross the macros and drop onto their M4 supply stripes.
+# Each macro draws about 10 mA through its M4 supply stripes. M5 straps every 0.96 um across the
+# macro drop onto every stripe, where the core straps every 5.4 um gave 3.3% of drop.
 define_pdn_grid -name banks -macro -cells fakeregfile_32x46 -orient {R0 MY} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid banks -layer M5 -width 0.216 -spacing 0.072 -pitch 0.96 -offset 0.3
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
