@@ -51,6 +51,21 @@ proc repair_hold {} {
     set_dont_use $hold_cells
 }
 
+# SCAN INPUT HOLD
+# The functional constraints leave the scan inputs untimed, but in shift they reach the first
+# flop of each chain straight from the port, 46 ps short of hold at SS. Their hold is repaired
+# here with setup left out, since the shift clock gives that path 10 ns.
+proc repair_scan_input_hold {} {
+    global hold_margin_ps
+    set scan_inputs [get_ports -quiet {scan_in[*]}]
+    if {[llength $scan_inputs] == 0} return
+    unset_path_exceptions -from $scan_inputs
+    set_false_path -setup -from $scan_inputs
+    repair_timing -hold -hold_margin $hold_margin_ps
+    unset_path_exceptions -from $scan_inputs
+    set_false_path -from $scan_inputs
+}
+
 # TRUNK RULE
 # The trunk's non-default rule as the long-life set-up gives it for the level's trunk layers.
 proc create_trunk_rule {name} {

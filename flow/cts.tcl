@@ -33,7 +33,7 @@ if {[info exists clock_tree_script]} {
     puts "cts: [llength $macros] macros taken off $clock_net"
 
     # CLOCK TREE
-    clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+    clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -tree_buf $clock_tree_buffer \
         -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
         -sink_clustering_max_diameter $clock_cluster_diameter \
         -apply_ndr none
@@ -109,6 +109,32 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
+
+# TREE BUFFER SIZES
+# Where a tree net's loads see more than the margin under the clock slew limit, its driver is
+# upsized. A larger buffer loads the net above it, so the passes run until none is left.
+if {![info exists clock_tree_script]} {
+    foreach pass {1 2 3} {
+        set upsized 0
+        foreach inst [$chip getInsts] {
+            if {![string match clkbuf_* [$inst getName]]} continue
+            set size [lsearch $clock_tree_sizes [[$inst getMaster] getName]]
+            if {$size < 0 || $size == [llength $clock_tree_sizes] - 1} continue
+            set worst 0.0
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set worst [expr {max($worst, [get_property $load slew_max])}]
+            }
+            if {$worst <= $macro_clock_slew_ps} continue
+            replace_cell [get_cells [$inst getName]] [lindex $clock_tree_sizes [expr {$size + 1}]]
+            incr upsized
+        }
+        estimate_parasitics -placement
+        puts "cts: pass $pass, $upsized tree buffers upsized"
+        if {$upsized == 0} break
+    }
+}
 
 # TIMING REPAIR
 repair_design -slew_margin 10 -cap_margin 10

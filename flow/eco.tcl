@@ -49,6 +49,7 @@ foreach inst [$chip getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin_ps
+repair_scan_input_hold
 repair_timing -setup -repair_tns 100 -max_passes 5
 foreach inst [$chip getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
@@ -57,10 +58,7 @@ detailed_placement
 check_placement -verbose
 
 # NETS WITH ROUTER MARKERS
-# Every net that the router left a marker on is routed again. A trunk net among them takes the
-# trunk rule as the technology set-up now gives it, since the rectangle-only rule of every layer
-# left markers where double-width trunk wires met their vias.
-create_trunk_rule trunk_eco
+# Every net that the router left a marker on is routed again, trunk nets under their own rule.
 set marked {}
 set report [open $out_dir/route_drc.rpt]
 foreach line [split [read $report] "\n"] {
@@ -69,18 +67,13 @@ foreach line [split [read $report] "\n"] {
     }
 }
 close $report
-set redone_trunk 0
 foreach name $marked {
     set net [$chip findNet $name]
     if {$net eq "NULL"} { error "eco: the route report names $name, which the database lacks" }
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        assign_ndr -ndr trunk_eco -net $name
-        incr redone_trunk
-    }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: [llength $marked] nets with router markers, $redone_trunk of them trunk nets"
+puts "eco: [llength $marked] nets with router markers"
 
 # WIRES OF CHANGED NETS
 set changed 0
@@ -96,7 +89,29 @@ puts "eco: $changed nets rerouted"
 global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $out_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+# A cell beside an inserted one can lose every access point of a pin (DRT-1231), though its nets
+# were not touched. The nets of that cell then lose their wires too, and the route starts again.
+set route_attempts 0
+while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    incr route_attempts
+    if {$route_attempts > 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_log -> inst_name]} {
+        error $message
+    }
+    set inst [$chip findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$chip findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { error "eco: the router names $inst_name, which the database lacks" }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: no access point on $inst_name, its nets routed again"
+}
 
 # FINAL VIEWS
 fill_and_extract 6_final

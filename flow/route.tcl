@@ -29,6 +29,7 @@ global_route -end_incremental -congestion_report_file $out_dir/route_congestion_
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_hold
+repair_scan_input_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_timing.rpt

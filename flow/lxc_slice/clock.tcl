@@ -5,6 +5,11 @@ set_wire_rc -clock -layer [lindex $trunk_layers 0]
 
 # CLOCK TREE
 set clock_buffer BUFx12_ASAP7_75t_L
+# The tree levels start one size up, since with BUFx12 throughout 155 clock pins passed 40 ps of slew
+# in the placement estimate, and 58 with BUFx16f. Any tree buffer whose loads still see more is
+# upsized after the tree is built.
+set clock_tree_buffer BUFx16f_ASAP7_75t_L
+set clock_tree_sizes {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 # The clock pin's 70 um wire to the root buffer took 72 ps of slew from the port's driver, so an
