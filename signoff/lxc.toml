@@ -2,6 +2,10 @@ include = ["signoff/lxc.limits.toml", "signoff/lxc.bumps.toml"]
 design = "design.json"
 patience = 3
 
+# The slice's hardened views, taken from its own flow unless another folder is given (-D slice=...).
+[vars]
+slice = "build/flow/lxc_slice"
+
 [files]
 synth = "build/flow/lxc/1_synth.v"
 odb = "build/flow/lxc/6_final.odb"
@@ -41,9 +45,9 @@ model = ["sim/lxc_upset_pkg.sv", "sim/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "lxc_slice"
-lef = "build/flow/lxc_slice/lxc_slice.lef"
-gds = "build/flow/lxc_slice/6_final.gds"
-lib = { slow = "build/flow/lxc_slice/lxc_slice_SS.lib", typical = "build/flow/lxc_slice/lxc_slice_TT.lib", fast = "build/flow/lxc_slice/lxc_slice_FF.lib" }
+lef = "$slice/lxc_slice.lef"
+gds = "$slice/6_final.gds"
+lib = { slow = "$slice/lxc_slice_SS.lib", typical = "$slice/lxc_slice_TT.lib", fast = "$slice/lxc_slice_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
