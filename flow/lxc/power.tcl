@@ -33,3 +33,47 @@ define_pdn_grid -name table -macro -cells fakeram7_128x64 -orient {R0 MY} -halo 
 add_pdn_connect -grid table -layers {M4 M5}
 
 pdngen
+
+# STRIP UNDER THE NOTCH
+# East of the notch corner every net between the north-west quarter and slices 2 and 3 runs along
+# the 11 um strip on M2, M4 and M6 alone, and two M6 strap pairs took a tenth of its M6 tracks. Only
+# the pair nearest the slices stays there, since it alone joins the strip's M5 straps to M7.
+set chip [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer M6]
+set notch_x [expr {[[$chip getDieArea] dx] / 2}]
+set notch_y [expr {[[$chip getDieArea] dy] / 2}]
+set slice_top 0
+foreach inst [$chip getInsts] {
+    if {[[$inst getMaster] getName] eq "lxc_slice"} { set slice_top [expr {max($slice_top, [[$inst getBBox] yMax])}] }
+}
+set cut_x [expr {$notch_x - round(1.08 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set strip_straps {}
+foreach supply {VDD VSS} {
+    foreach swire [[$chip findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m6} continue
+            if {[$box yMin] > $slice_top && [$box yMax] < $notch_y && [$box xMax] > $cut_x} { lappend strip_straps [list [$box yMin] $box $swire] }
+        }
+    }
+}
+set lowest [tcl::mathfunc::min {*}[lmap strap $strip_straps { lindex $strap 0 }]]
+set pair_reach [expr {round(1.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set cut 0
+foreach strap $strip_straps {
+    lassign $strap y_min box swire
+    if {$y_min < $lowest + $pair_reach} continue
+    set y_max [$box yMax]
+    foreach shape [$swire getWires] {
+        if {![$shape isVia] || [$shape xMin] <= $cut_x} continue
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+        if {[$via getBottomLayer] ne $m6 && [$via getTopLayer] ne $m6} continue
+        set via_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        if {$via_y >= $y_min && $via_y <= $y_max} { odb::dbSBox_destroy $shape }
+    }
+    set x_min [$box xMin]
+    set type [$box getWireShapeType]
+    odb::dbSBox_destroy $box
+    if {$x_min < $cut_x} { odb::dbSBox_create $swire $m6 $x_min $y_min $cut_x $y_max $type }
+    incr cut
+}
+puts "power: $cut M6 straps cut back to the notch corner"

@@ -17,5 +17,6 @@ set place_density 0.55
 
 # ROUTING
 # The strip under the notch carries 470 nets past the notch corner on M2, M4 and M6 alone. With the
-# stock 25% derate global routing overflowed there, and at 10% it starts from 653 instead of 7,267.
-set route_adjustment 0.1
+# stock 25% derate global routing overflowed there, at 10% it still ended each round with about a
+# hundred overflows at the corner, and at 5% it clears in a dozen rounds.
+set route_adjustment 0.05

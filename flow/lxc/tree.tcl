@@ -211,10 +211,21 @@ foreach inst [$chip getInsts] {
 }
 
 # MACRO LEAF BUFFERS
-# As in the slice, each format-table macro gets a copy of the tree buffer that drives its nearest
-# register leaf buffer, placed beside that buffer, and its clock pin a leaf buffer beside the pin.
+# Each format-table clock pin gets a leaf buffer beside it, and both leaves hang on one branch buffer
+# north of the macros, a copy of the tree buffer that drives the register leaf nearest to it. A
+# branch at the registers 60 um south ran its trunk-rule net up the pin channel, where the channel's
+# M7 strap pair leaves no room for it.
+set table_boxes [lmap iterm $macro_pins { [$iterm getInst] getBBox }]
+set channel_west [tcl::mathfunc::min {*}[lmap box $table_boxes { $box xMax }]]
+set channel_east [tcl::mathfunc::max {*}[lmap box $table_boxes { $box xMin }]]
+set table_south [tcl::mathfunc::min {*}[lmap box $table_boxes { $box yMin }]]
+set table_north [tcl::mathfunc::max {*}[lmap box $table_boxes { $box yMax }]]
+set branch_x [expr {($channel_west + $channel_east) / 2.0 / $dbu}]
+set branch_y [expr {$table_north / double($dbu) + 1.2}]
 set register_leaves {}
 foreach inst [tree_buffers $register_net] {
+    lassign [center [$inst getBBox]] x y
+    if {$x * $dbu > $channel_west && $x * $dbu < $channel_east && $y * $dbu > $table_south} continue
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
         if {[$iterm isInputSignal] && ![string match clk* [[$iterm getInst] getName]]} {
             lappend register_leaves $inst
@@ -222,23 +233,23 @@ foreach inst [tree_buffers $register_net] {
         }
     }
 }
+set nearest ""
+set best 1e12
+foreach leaf $register_leaves {
+    lassign [center [$leaf getBBox]] x y
+    set distance [expr {abs($x - $branch_x) + abs($y - $branch_y)}]
+    if {$distance < $best} { set best $distance; set nearest $leaf }
+}
+set tree_buffer [[[[$nearest findITerm A] getNet] getFirstOutput] getInst]
+set branch_net [clock_buffer clkbuf_macro_branch [[$tree_buffer getMaster] getName] $branch_x $branch_y \
+    [[$tree_buffer findITerm A] getNet]]
+puts [format "tree: format-table branch at (%.1f, %.1f) um beside %s" $branch_x $branch_y [$tree_buffer getName]]
 set macro_leaves {}
 set index 0
 foreach iterm $macro_pins {
     set macro [$iterm getInst]
     lassign [center [$iterm getBBox]] macro_pin_x macro_pin_y
     set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
-    set nearest ""
-    set best 1e12
-    foreach leaf $register_leaves {
-        lassign [center [$leaf getBBox]] x y
-        set distance [expr {abs($x - $macro_pin_x) + abs($y - $macro_pin_y)}]
-        if {$distance < $best} { set best $distance; set nearest $leaf }
-    }
-    set tree_buffer [[[[$nearest findITerm A] getNet] getFirstOutput] getInst]
-    lassign [center [$tree_buffer getBBox]] x y
-    set branch_net [clock_buffer clkbuf_macro_branch_$index [[$tree_buffer getMaster] getName] $x $y \
-        [[$tree_buffer findITerm A] getNet]]
     set leaf_net [clock_buffer clkbuf_macro_$index [lindex $macro_clock_buffers 0] \
         [expr {$macro_pin_x + $side * 0.6}] $macro_pin_y $branch_net]
     $iterm connect $leaf_net
@@ -358,6 +369,76 @@ if {$stages == 0} {
 detailed_placement
 estimate_parasitics -placement
 puts "tree: [format %.1f $stage] ps a delay stage, $stages stages, the slices' target [format %.1f [balance_offset]] ps behind at SS"
+# CLEAR OF THE STRAPS
+# The global router charges a trunk-rule net a hundred times its cost in every 0.57 um routing cell
+# where no trunk layer has two free tracks, and each M6 or M7 strap pair leaves one or two such
+# cells across the die. A clock buffer standing in that shadow leaves its net no way in, so every
+# clock buffer is moved out of it, with a cell's margin beyond the rule's spacing.
+set shadow_margin [um 0.65]
+set shadows {}
+foreach layer_name $trunk_layers {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set reach [expr {[um [dict get $trunk_rule($layer_name) spacing]] + [$layer getWidth] / 2 + $shadow_margin}]
+    set bands {}
+    foreach supply {VDD VSS} {
+        foreach swire [[$chip findNet $supply] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+                if {[$layer getDirection] eq "HORIZONTAL"} {
+                    lappend bands [list [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}]]
+                } else {
+                    lappend bands [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+                }
+            }
+        }
+    }
+    set merged {}
+    foreach band [lsort -integer -index 0 [lsort -unique $bands]] {
+        if {[llength $merged] && [lindex $band 0] <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max([lindex $band 1], [lindex $merged end 1])}]
+        } else {
+            lappend merged $band
+        }
+    }
+    dict set shadows [$layer getDirection] $merged
+}
+
+proc out_of_shadow {value bands} {
+    foreach band $bands {
+        lassign $band low high
+        if {$value > $low && $value < $high} { return [expr {$value - $low < $high - $value ? $low : $high}] }
+    }
+    return $value
+}
+
+proc shadowed_buffers {} {
+    set found {}
+    foreach inst [$::chip getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set clear_x [out_of_shadow $x [dict get $::shadows VERTICAL]]
+        set clear_y [out_of_shadow $y [dict get $::shadows HORIZONTAL]]
+        if {$clear_x != $x || $clear_y != $y} { lappend found [list $inst [expr {$clear_x - $x}] [expr {$clear_y - $y}]] }
+    }
+    return $found
+}
+# Moves go in whole sites and rows, so that legalization leaves them where they land.
+proc whole_steps {distance step} {
+    return [expr {$distance == 0 ? 0 : ($distance > 0 ? 1 : -1) * int(ceil(abs($distance) / double($step))) * $step}]
+}
+set site [[lindex [$chip getRows] 0] getSite]
+set shadowed [shadowed_buffers]
+foreach item $shadowed {
+    lassign $item inst dx dy
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + [whole_steps $dx [$site getWidth]]}] [expr {$y + [whole_steps $dy [$site getHeight]]}]
+}
+detailed_placement
+estimate_parasitics -placement
+puts "tree: [llength $shadowed] clock buffers moved out of the strap shadows, [llength [shadowed_buffers]] left in them"
+
 lassign [::clock_arrival::measure core_clk] name register_arrivals
 foreach corner {SS FF} {
     set arrivals [lmap {pin corners} $register_arrivals { sta::time_sta_ui [dict get $corners $corner] }]
