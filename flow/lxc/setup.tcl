@@ -16,7 +16,8 @@ set scan_groups {core_clk {32 33 34 35} ring_clk {36}}
 set place_density 0.55
 
 # ROUTING
-# The strip under the notch carries 470 nets past the notch corner on M2, M4 and M6 alone. With the
-# stock 25% derate global routing overflowed there, at 10% it still ended each round with about a
-# hundred overflows at the corner, and at 5% it clears in a dozen rounds.
-set route_adjustment 0.05
+# The strip under the notch carries 470 nets past the notch corner on M2, M4 and M6 alone, a track
+# or two short of what the stock 25% derate leaves. At 10% and at 5% global routing still ended its
+# fifty rounds with overflow at the corner, so the derate is left out and the detailed router works
+# with the true track count there. Everywhere else the top uses under a tenth of its tracks.
+set route_adjustment 0.0
