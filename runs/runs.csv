@@ -27,3 +27,6 @@ slice_route_rect_only,detailed route (stopped),5.4,0.0,2.8,0,82,7206
 top_cts_final_slice_pins,clock tree,53.6,0.0,3.4,1197,,3282
 slice_route_trunk_spacing,detailed route,10.2,0.0,0.3,0,0,7206
 slice_signoff_first,sign-off (SIGNOFF FAIL),9.9,0.0,-45.7,0,0,7206
+top_route_strap_shadows (tree),clock tree,8.7,0.0,3.9,,,3315
+top_route_strap_shadows (5%),global route (stopped),,,,,,3315
+top_route_strap_shadows (no derate),global route,27.7,0.0,4.8,0,,3374
