@@ -17,6 +17,11 @@ set_routing_layers -signal $signal_range -clock [join $trunk_layers -]
 # The router stops on any overflow, and detailed routing is then not started.
 set_global_routing_layer_adjustment $signal_range [expr {[info exists route_adjustment] ? $route_adjustment : 0.25}]
 pin_access
+# A level may close areas to the global router alone; they open again before detailed routing.
+set guide_obstructions {}
+if {[info exists route_guide_script]} {
+    source $route_guide_script
+}
 global_route -congestion_report_file $out_dir/route_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
@@ -56,6 +61,9 @@ if {$global_wns < $setup_limit_ps} {
 
 # DETAILED ROUTE
 # The routing layers come from set_routing_layers, since this router refuses its own layer options.
+foreach obstruction $guide_obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 detailed_route -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/route_maze.log \
     -drc_report_iter_step 5 -verbose 1
 write_db $out_dir/5_route.odb

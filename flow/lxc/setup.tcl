@@ -21,3 +21,4 @@ set place_density 0.55
 # fifty rounds with overflow at the corner, so the derate is left out and the detailed router works
 # with the true track count there. Everywhere else the top uses under a tenth of its tracks.
 set route_adjustment 0.0
+set route_guide_script flow/lxc/route_guides.tcl
