@@ -15,6 +15,9 @@ source flow/$block/clock.tcl
 set signal_range [join $signal_layers -]
 set_routing_layers -signal $signal_range -clock [join $trunk_layers -]
 set_global_routing_layer_adjustment $signal_range [expr {[info exists route_adjustment] ? $route_adjustment : 0.25}]
+if {[info exists route_layer_adjustments]} {
+    foreach {layer adjustment} $route_layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+}
 
 set chip [ord::get_db_block]
 puts "eco: before, WNS [format %.1f [sta::worst_slack -corner SS -max]] ps at SS,\
@@ -86,7 +89,9 @@ foreach net [$chip getNets] {
     incr changed
 }
 puts "eco: $changed nets rerouted"
-global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
+# The incremental router gave up on congestion once (GRT-0232) where the full route had none left.
+# It may leave a gcell over here, since the detailed router's marker count below decides.
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/eco_congestion.rpt
 
 # DETAILED ROUTE
 # A cell beside an inserted one can lose every access point of a pin (DRT-1231), though its nets

@@ -13,9 +13,12 @@ set_routing_layers -signal $signal_range -clock [join $trunk_layers -]
 
 # GLOBAL ROUTE
 # Non-leaf clock nets take the trunk layers, and the leaves route with the signals. The layer
-# adjustment is the stock 0.25 unless the level sets its own.
+# adjustment is the stock 0.25 unless the level sets its own, for every layer or for some.
 # The router stops on any overflow, and detailed routing is then not started.
 set_global_routing_layer_adjustment $signal_range [expr {[info exists route_adjustment] ? $route_adjustment : 0.25}]
+if {[info exists route_layer_adjustments]} {
+    foreach {layer adjustment} $route_layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+}
 pin_access
 # A level may close areas to the global router alone; they open again before detailed routing.
 set guide_obstructions {}
@@ -35,6 +38,11 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_hold
 repair_scan_input_hold
+
+# The hold cells at the channel inputs drive the wires to the input buffers, and 130 of them broke
+# the 60 ps limit. They are buffered here, before the detailed route, and hold is repaired again.
+repair_design -slew_margin 20 -cap_margin 10
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_timing.rpt

@@ -25,11 +25,13 @@ foreach inst [$chip getInsts] {
     set box [$inst getBBox]
     lappend macro_edges [list west [expr {[$box xMin] / 1000.0}]] [list east [expr {[$box xMax] / 1000.0}]]
 }
+set edge_straps {}
 foreach edge [lsort -unique $macro_edges] {
     lassign $edge side x
     set strap_left [expr {$side eq "west" ? $x - 1.112 : $x + 0.8}]
     if {$strap_left < $core_left + 0.3 || $strap_left + 0.312 > $core_right - 0.3} continue
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10 -offset [expr {$strap_left - $core_left}] -number_of_straps 1
+    lappend edge_straps $strap_left
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -44,3 +46,35 @@ add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
+
+# EDGE STRAPS CUT BACK
+# The pairs beside the macro columns serve only the rows along the macros. Over the full height
+# they took the M5 tracks that the ingress band needs, and global routing overflowed there, so
+# below the macro rows their wires and vias are removed.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set macro_bottom 1e12
+foreach inst [$chip getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} { set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}] }
+}
+set cut_y [expr {$macro_bottom - round(2.16 * $dbu)}]
+set cut_shapes 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$chip findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box xMax] - [$box xMin] > $dbu} continue
+            set middle_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set on_edge_strap 0
+            foreach strap_left $edge_straps {
+                if {$middle_x > $strap_left - 0.01 && $middle_x < $strap_left + 0.322} { set on_edge_strap 1 }
+            }
+            if {!$on_edge_strap || [$box yMin] >= $cut_y} continue
+            set is_strap [expr {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box yMax] > $cut_y}]
+            if {$is_strap} {
+                odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $cut_y [$box xMax] [$box yMax] [$box getWireShapeType]
+            }
+            odb::dbSBox_destroy $box
+            incr cut_shapes
+        }
+    }
+}
+puts "power: [llength $edge_straps] strap pairs beside the macro columns, $cut_shapes shapes below the macro rows removed"
