@@ -38,11 +38,6 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_hold
 repair_scan_input_hold
-
-# The hold cells at the channel inputs drive the wires to the input buffers, and 130 of them broke
-# the 60 ps limit. They are buffered here, before the detailed route, and hold is repaired again.
-repair_design -slew_margin 20 -cap_margin 10
-repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_timing.rpt
