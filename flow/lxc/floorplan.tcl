@@ -59,12 +59,18 @@ set halves [lsort -dictionary -index 0 [lmap inst [$chip getInsts] {
     list [$inst getName] $inst
 }]]
 if {[llength $halves] != 2} { error "floorplan: expected 2 format-table macros, found [llength $halves]" }
+# Both halves stand on the top's M4 and M5 tracks, 12 nm past a multiple of 48 nm like their
+# pins. Off the tracks, three pin nets of the east half found no path in detailed routing (DRT-0255).
+set table_pitch 0.048
+set table_bottom [expr {round($table_bottom / $table_pitch) * $table_pitch}]
+set east_left [expr {round(($table_left + $table_width + $table_channel) / $table_pitch) * $table_pitch}]
+set west_right [expr {round(($table_left + $table_width - $table_pitch / 2) / $table_pitch) * $table_pitch + $table_pitch / 2}]
 lassign [lindex $halves 0] name west
 lassign [lindex $halves 1] name east
 $west setOrient MY
-$west setLocation [um $table_left] [um $table_bottom]
+$west setLocation [expr {[um $west_right] - [[$west getMaster] getWidth]}] [um $table_bottom]
 $east setOrient R0
-$east setLocation [um [expr {$table_left + $table_width + $table_channel}]] [um $table_bottom]
+$east setLocation [um $east_left] [um $table_bottom]
 foreach inst [list $west $east] { $inst setPlacementStatus FIRM }
 
 # KEEP-OUTS
