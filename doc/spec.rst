@@ -395,8 +395,10 @@ of the top's mean arrival at every corner.
 Power
 -----
 
-* Slice: M1 and M2 rails, M5 and M6 straps, M6 straps as the block's pins,
-  and M5 straps over the macros to their M4 supply stripes.
+* Slice: M1 and M2 rails, M5 and M6 straps every 5.4 um, M6 straps as the
+  block's pins, a pair of M5 straps just outside each edge of a macro column
+  to feed the rail ends in the pin channels, and M5 straps every 0.96 um over
+  the macros down to their M4 supply stripes.
 * Top: an M8 and M9 mesh over the whole die, stepping down through M7 to the
   slices' M6 pins and the top's own M5 and M6 straps.
 * The chip feeds ``VDD`` and ``VSS`` through 16 um bumps, each rail on its
@@ -405,9 +407,10 @@ Power
 
 The static drop limit is 2% per rail across both levels. We give 0.5% to the
 slice and 1.5% to the top, because a block's own drop from its pins is small
-and the top's grid carries every slice's current from the bumps. The macro
-powers for the drop are 1.2 mW per ``fakeregfile_32x46`` and 2 mW per
-``fakeram7_128x64``.
+and the top's grid carries every slice's current from the bumps. Under the
+workload the tile-buffer macros draw most of a slice's power, about 6.7 mW
+each of the slice's 124 mW in run ``slice_signoff_first``. These figures
+rest on the typical-only macro models and are estimates.
 
 Timing budgets
 --------------

@@ -30,3 +30,8 @@ slice_signoff_first,sign-off (SIGNOFF FAIL),9.9,0.0,-45.7,0,0,7206
 top_route_strap_shadows (tree),clock tree,8.7,0.0,3.9,,,3315
 top_route_strap_shadows (5%),global route (stopped),,,,,,3315
 top_route_strap_shadows (no derate),global route,27.7,0.0,4.8,0,,3374
+slice_power_grid (full-height strap pairs),global route (failed),-62.9,-24057.5,3.3,87,,7236
+slice_power_grid (pairs cut back),global route (failed),-62.9,-24057.5,3.3,11,,7236
+slice_signoff_regrid,detailed route,5.0,0.0,1.3,0,0,7270
+slice_signoff_regrid (ECO),detailed route (stopped),1.8,0.0,,,1890,
+slice_signoff_regrid,sign-off (SIGNOFF OPEN),4.4,0.0,1.3,0,0,7270
