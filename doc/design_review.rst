@@ -96,8 +96,8 @@ yet, the row says so.
      - minor
      - Each macro clock pin gets its own leaf buffer.
      - The slice's tree gives each macro clock pin its own BUFx16f leaf
-       (run ``slice_cts``). The per-pin clock slew script is not written
-       yet.
+       (run ``slice_cts``). The clock slew script passes every macro clock
+       pin, but fails 50 other tree pins at SS (run ``slice_signoff_regrid``).
    * - 12
      - A 12 um strip under the notch reaches 1 um into it.
      - minor
@@ -172,5 +172,23 @@ yet, the row says so.
        where they meet their vias, so detailed routing never converges.
      - serious
      - Trunk wires keep twice the kit's spacing at the kit's width.
-     - ``slice_route_rect_only``; the trunk-layer report, not run yet on a
-       routed level
+     - ``slice_route_rect_only``. The slice routes with no markers under this
+       rule, and the trunk-layer report finds every trunk net under it, but
+       only 91.5% of its wire on M5 and M6 (run ``slice_signoff_regrid``).
+   * - 24
+     - Each tile-buffer macro draws about 10 mA through its M4 supply stripes,
+       and the core straps every 5.4 um crossed it once or twice, so the
+       slice's drop was 3.3% against 0.5%.
+     - serious
+     - M5 straps every 0.96 um over each macro, and a strap pair beside each
+       macro column along the macro rows for the pin channels' rails.
+     - ``slice_power_grid``; the drop check passes at 0.37% and 0.32%
+       (run ``slice_signoff_regrid``)
+   * - 25
+     - The hold cells at the channel inputs drive long wires to their input
+       buffers, and 235 pins break the 60 ps limit at SS. Buffering them on
+       the routed slice left the detailed router at 1,890 markers.
+     - serious
+     - Open. The repair has to come before detailed routing without flooding
+       the ingress corner, or the hold cells have to sit beside their loads.
+     - ``slice_signoff_regrid``

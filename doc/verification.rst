@@ -164,7 +164,8 @@ Open points
   ``sel_irq_status`` only loads the same address again in other states, so we
   believe it is equivalent, but no proof was run.
 * Gate-level simulation passed at the slice level on the synthesised and the
-  routed netlist (24 of 24 items, run ``slice_signoff_first``). At the top it
+  routed netlist (24 of 24 items, runs ``slice_signoff_first`` and
+  ``slice_signoff_regrid``). At the top it
   has not run, since the top is not routed.
 * The response slot rule of the ring node (the first free cycle) is not
   checked by the testbench.
