@@ -70,7 +70,12 @@ The open misses are the data slew rows of ``signoff/pending``::
     fail slew/func/FF: 23 pins over; worst _50502_/A 0.07672 ns (at most 0.06)
 
 At SS most are hold cells (HB2xp67 and HB3xp67) at the channel inputs that
-drive the wire to their input buffer. Power for the workload is 124 mW, of
+drive the wire to their input buffer. The worst one shows the pattern: the
+pin of ``ch_rd_data[150]`` is at x = 14.6 um, its hold cell at (6.2, 1.4) um,
+and its input buffer at (1.9, 10.2) um, so the input cells of the read bus
+have spread west and north of their pins across the crowded ingress corner.
+At TT and FF the worst pins hang on ``wire30852``, the BUFx6f beside the
+``ch_wr_ready`` pin, which drives a 60 um wire to the write-enable logic. Power for the workload is 124 mW, of
 which 107 mW in the tile-buffer macros; like the drop, it rests on the
 typical-only macro models and is an estimate.
 
