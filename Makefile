@@ -95,8 +95,14 @@ $(BUILD)/$(1)/5_routed.odb $(BUILD)/$(1)/5_routed.spef &: $(BUILD)/$(1)/route.si
 $(BUILD)/$(1)/eco.sig: $(BUILD)/$(1)/route.sig FORCE
 	flow/signature.sh $$@ $$< flow/eco.tcl
 
+# A level named in NO_ECO takes its routed views as the final ones, for a route whose ECO does not converge.
+ifneq ($(filter $(1),$(NO_ECO)),)
+$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def &: $(BUILD)/$(1)/5_routed.odb $(BUILD)/$(1)/5_routed.spef
+	for view in odb def v spef; do cp $(BUILD)/$(1)/5_routed.$$$$view $(BUILD)/$(1)/6_final.$$$$view; done
+else
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def &: $(BUILD)/$(1)/eco.sig $(BUILD)/$(1)/5_routed.odb
 	BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/eco.log flow/eco.tcl
+endif
 
 # The klayout technology finds its LEFs from the DEF's folder, so it is written there at run time.
 $(BUILD)/$(1)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
