@@ -35,3 +35,5 @@ slice_power_grid (pairs cut back),global route (failed),-62.9,-24057.5,3.3,11,,7
 slice_signoff_regrid,detailed route,5.0,0.0,1.3,0,0,7270
 slice_signoff_regrid (ECO),detailed route (stopped),1.8,0.0,,,1890,
 slice_signoff_regrid,sign-off (SIGNOFF OPEN),4.4,0.0,1.3,0,0,7270
+top_route_first (table guides),detailed route (failed),27.5,0.0,4.7,0,,3371
+top_route_first,detailed route (stopped),22.2,0.0,5.0,0,19,3459

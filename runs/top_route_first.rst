@@ -58,13 +58,39 @@ global route overflow      0 (3 rounds)      0 (5 rounds)
 =========================  ================  ================
 
 The pins that stopped the earlier runs routed in the first pass. The detailed
-route then came down slowly::
+route then came down from 12,228 markers after its first pass to 104 after
+the 9th, 28 after the 21st, 24 after the 32nd and 19 after the 41st::
 
-    [INFO DRT-0199]   Number of violations = 383.
-    [INFO DRT-0195] Start 4th optimization iteration.
-    [INFO DRT-0199]   Number of violations = 104.
-    [INFO DRT-0195] Start 10th optimization iteration.
-    [INFO DRT-0199]   Number of violations = 97.
-    Viol/Layer          M2     V2     M3     V3     M4     V4     M5
-    Short               17      1      8      0     10      0      3
-    eolKeepOut           6      0     15      0     12      0      0
+    [INFO DRT-0199]   Number of violations = 24.
+    Viol/Layer          M2     M3     M4     M5
+    EOL                  2      1      0      0
+    Metal Spacing        2      1      1      1
+    Short                4      1      2      0
+    eolKeepOut           6      3      0      0
+
+At about two minutes a round it would have run on to its 64th round for
+another forty minutes, past the time we had, so it was stopped in its 43rd
+round, with 19 markers after the 42nd, and no
+routed database, fill, parasitics, ECO stage, GDS or sign-off run exists
+for this pass. Where the 24 markers lie was not read, since the router
+writes its report only at the end.
+
+What was not run
+----------------
+
+* The ECO stage, fill, GDS, the hand-off views and the full ``signoff`` run
+  of the top.
+* The project's own top checks (clock slew, trunk layers, SLVT share, the
+  channel widths and flat timing), which read the final database.
+
+Next steps
+----------
+
+* Route again with the same database and read the marker report. If the
+  markers sit at the notch corner, where the global route ran without its
+  derate, give M2 a derate of its own and keep the other layers at none;
+  if they sit in the format table's pin channel, widen its keep-out on the
+  channel side.
+* Let the route stage end detailed routing after a set number of rounds and
+  leave the last markers to the ECO stage, which routes every net with a
+  marker again.

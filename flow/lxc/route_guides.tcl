@@ -1,8 +1,7 @@
 # FORMAT-TABLE PINS
-# The format table's pins stand on M4 at the macros' inner edges, 144 nm apart. Global routes that
-# reached them over a macro on M6 left the detailed router no way down beside the pin (DRT-0255 on
-# three pins of u_ram_low), so M5 and M6 over both macros are closed to the global router, and its
-# routes reach the pins along the pin channel.
+# The format table's pins stand on M4 at the macros' inner edges, 144 nm apart, and a global route
+# that reaches one over its macro on M6 must drop to M4 between its neighbours. M5 and M6 over both
+# macros are closed to the global router, so that its routes reach the pins along the pin channel.
 set chip [ord::get_db_block]
 foreach inst [$chip getInsts] {
     if {[[$inst getMaster] getName] ni $level_macros} continue
