@@ -17,8 +17,8 @@ set place_density 0.55
 
 # ROUTING
 # The strip under the notch carries 470 nets past the notch corner on M2, M4 and M6 alone, a track
-# or two short of what the stock 25% derate leaves. At 10% and at 5% global routing still ended its
-# fifty rounds with overflow at the corner, so the derate is left out and the detailed router works
-# with the true track count there. Everywhere else the top uses under a tenth of its tracks.
+# or two short of what the stock 25% derate leaves. At 10% global routing still had overflow at the
+# corner after twenty rounds, and at 5% after thirty-eight, so the derate is left out and the
+# detailed router works with the true track count there. Everywhere else the top uses under a tenth of its tracks.
 set route_adjustment 0.0
 set route_guide_script flow/lxc/route_guides.tcl
