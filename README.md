@@ -65,9 +65,9 @@ testbench, coverage and mutants, checks the generated long-life set-up,
 synthesises and places the slice and synthesises the top, runs
 `signoff --early` on both, the floorplan and scan check of the placed slice,
 the scan shift simulation of its chains and the four-state reset simulation,
-each check also on a damaged input that it must refuse. It took 18.6 minutes
-from a clean checkout with an empty HOME on 4 threads, with other runs on the
-machine.
+each check also on a damaged input that it must refuse. It took 16.5 minutes
+from a clean checkout with an empty HOME on 8 threads, with a routing run on
+the machine beside it.
 
 `make signoff` builds every level to GDS through the clock tree, routing and
 the ECO stage, writes the hand-off views (`make handoff-lxc_slice
@@ -126,4 +126,4 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 kit under
 - The surviving mutants and the checks not yet run are listed in the
   verification notes.
 
-The results and open items above describe commit 8394c8c.
+The results and open items above describe commit 3a8775f.
