@@ -75,6 +75,31 @@ routed database, fill, parasitics, ECO stage, GDS or sign-off run exists
 for this pass. Where the 24 markers lie was not read, since the router
 writes its report only at the end.
 
+Where the markers lie
+---------------------
+
+A second detailed route of the same global-route database
+(``5_1_grt.odb``, the format table's global-route obstructions removed as
+the route stage does, 6 threads, capped at 30 rounds) was run to read the
+router's interim reports. It was stopped after its 15th round to end the
+session between runs, so it gives no routed database either::
+
+    round 5:  166 markers, 93 of them within 3 um of (258.8, 172.5) um
+    round 10: 109 markers, 103 of them within 3 um of (258.8, 172.5) um
+    round 15:  68 markers,  67 of them within 3 um of (258.8, 172.5) um
+
+That point is the inner corner of the notch: the rows of the strip end there
+in a column of edge taps, and the area outside the die is an obstruction on
+every layer. Most markers are shorts and end-of-line keep-outs on M2 to M4
+between wires that turn round the corner and the obstruction, for example::
+
+    violation type: Short
+        srcs: obstruction: ... net:net37137
+        bbox = (258.8220, 172.6740) - (258.8270, 172.6920) on Layer M2
+
+The cells nearest the corner are repeaters and ``u_spine3`` job registers,
+so the corner gathers the strip's traffic towards slice 3.
+
 What was not run
 ----------------
 
@@ -86,11 +111,10 @@ What was not run
 Next steps
 ----------
 
-* Route again with the same database and read the marker report. If the
-  markers sit at the notch corner, where the global route ran without its
-  derate, give M2 a derate of its own and keep the other layers at none;
-  if they sit in the format table's pin channel, widen its keep-out on the
-  channel side.
+* The markers sit at the notch's inner corner. Keep wires and cells a few
+  tracks off the corner, for example a small routing and placement keep-out
+  round it, or a derate on the gcells that it cuts, so that the router does
+  not turn round the obstruction's vertex.
 * Let the route stage end detailed routing after a set number of rounds and
   leave the last markers to the ECO stage, which routes every net with a
   marker again.

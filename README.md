@@ -119,7 +119,8 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 kit under
 - The slice's clock slew (50 pins at SS, worst 63.2 ps) and trunk share
   (91.5%), both on the tree net that feeds nineteen leaf buffers across the
   ingress corner.
-- The top's detailed route: 19 markers left in its 43rd round; then its ECO,
+- The top's detailed route: 19 markers left in its 43rd round, gathered at
+  the notch's inner corner; then its ECO,
   GDS, drop at the bumps, full `signoff` run, flat timing and the channel
   widths.
 - `make signoff` end to end from a clean checkout.
