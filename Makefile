@@ -86,7 +86,7 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.sig $(BUILD)/$(1)/3_place.odb
 	BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/cts.log flow/cts.tcl
 
 $(BUILD)/$(1)/route.sig: $(BUILD)/$(1)/cts.sig FORCE
-	flow/signature.sh $$@ $$< flow/route.tcl $(wildcard flow/$(1)/route_guides.tcl)
+	flow/signature.sh $$@ $$< flow/route.tcl $(wildcard flow/$(1)/route_guides.tcl flow/$(1)/route_steps.tcl)
 
 $(BUILD)/$(1)/5_routed.odb $(BUILD)/$(1)/5_routed.spef &: $(BUILD)/$(1)/route.sig $(BUILD)/$(1)/4_cts.odb
 	BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/route.log flow/route.tcl

@@ -11,6 +11,16 @@ source flow/$block/clock.tcl
 set signal_range [join $signal_layers -]
 set_routing_layers -signal $signal_range -clock [join $trunk_layers -]
 
+# LEVEL STEPS
+# A level may define before_global_route, run on the built tree, and after_timing_repair, run on
+# the legalised repair with its global routes.
+if {[file exists flow/$block/route_steps.tcl]} {
+    source flow/$block/route_steps.tcl
+}
+if {[llength [info procs before_global_route]]} {
+    before_global_route
+}
+
 # GLOBAL ROUTE
 # Non-leaf clock nets take the trunk layers, and the leaves route with the signals. The layer
 # adjustment is the stock 0.25 unless the level sets its own, for every layer or for some.
@@ -41,6 +51,9 @@ repair_scan_input_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_timing.rpt
+if {[llength [info procs after_timing_repair]]} {
+    after_timing_repair
+}
 check_placement -verbose
 global_connect
 write_db $out_dir/5_1_grt.odb
@@ -67,8 +80,10 @@ if {$global_wns < $setup_limit_ps} {
 foreach obstruction $guide_obstructions {
     odb::dbObstruction_destroy $obstruction
 }
+# A level may end the router's rounds early and leave its last markers to the ECO stage.
+set round_limit [expr {[info exists route_rounds] ? [list -droute_end_iter $route_rounds] : {}}]
 detailed_route -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/route_maze.log \
-    -drc_report_iter_step 5 -verbose 1
+    -drc_report_iter_step 5 -verbose 1 {*}$round_limit
 write_db $out_dir/5_route.odb
 
 # FILL AND ROUTED VIEWS

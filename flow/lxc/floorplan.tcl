@@ -1,14 +1,17 @@
 # OUTLINE
 # A 3:2 box with its north-east quarter removed for the link layer's retry buffers. The die is the
 # L-shaped polygon, so no rows, cells or pins fall in the notch. Its height is twice the slice row:
-# the 8 um port-buffer strip, a slice, and the 11 um strip under the notch.
+# the 8 um port-buffer strip, a slice, and the 15 um strip under the notch.
 set library [ord::get_db]
 set slice_master [$library findMaster lxc_slice]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set slice_width [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 set strip 8.1
-set notch_strip 11.0
+# Every job and register link of slices 2 and 3 passes the notch's inner corner in this strip. At
+# 11 um its global routes filled each row of M2, M4 and M6 tracks there, and detailed routing did
+# not close at the corner.
+set notch_strip 15.0
 set slice_gap 10.0
 set row_pitch 0.27
 set site_width 0.054

@@ -36,7 +36,7 @@ pdngen
 
 # STRIP UNDER THE NOTCH
 # East of the notch corner every net between the north-west quarter and slices 2 and 3 runs along
-# the 11 um strip on M2, M4 and M6 alone, and two M6 strap pairs took a tenth of its M6 tracks. Only
+# the strip on M2, M4 and M6 alone, and two M6 strap pairs took a tenth of its M6 tracks. Only
 # the pair nearest the slices stays there, since it alone joins the strip's M5 straps to M7.
 set chip [ord::get_db_block]
 set m6 [[ord::get_db_tech] findLayer M6]

@@ -16,9 +16,9 @@ set scan_groups {core_clk {32 33 34 35} ring_clk {36}}
 set place_density 0.55
 
 # ROUTING
-# The strip under the notch carries 470 nets past the notch corner on M2, M4 and M6 alone, a track
-# or two short of what the stock 25% derate leaves. At 10% global routing still had overflow at the
-# corner after twenty rounds, and at 5% after thirty-eight, so the derate is left out and the
-# detailed router works with the true track count there. Everywhere else the top uses under a tenth of its tracks.
-set route_adjustment 0.0
+# The strip under the notch carries 470 nets past the notch corner on M2, M4 and M6 alone. The 15 um
+# strip leaves them a quarter of its tracks at a 10% derate. Everywhere else the top uses under a
+# tenth of its tracks.
+set route_adjustment 0.10
+set route_rounds 40
 set route_guide_script flow/lxc/route_guides.tcl
