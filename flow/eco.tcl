@@ -42,22 +42,36 @@ foreach net [$chip getNets] {
 
 # Only new and resized cells move, so the rest stay where their wires reach them.
 remove_fillers
+set locked [dict create]
 foreach inst [$chip getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    dict set locked [$inst getName] [[$inst getMaster] getName]
 }
 
 # REPAIRS
 # Delay cells over longer wires after legalization are the slew misses left by the route stage.
-# Electrical repair comes first, then hold with plain buffers only.
+# Electrical repair comes first, then hold with plain buffers only. The new buffers' wires are
+# estimated, and at the top they came out up to 30% slower once routed, with setup 1 ps short, so
+# both repairs keep a wider margin here than at global route.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin_ps
 repair_scan_input_hold
-repair_timing -setup -repair_tns 100 -max_passes 5
-foreach inst [$chip getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 5
+set resized 0
+dict for {name master} $locked {
+    set inst [$chip findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] eq $master} continue
+    $inst setPlacementStatus PLACED
+    incr resized
 }
 detailed_placement
+dict for {name master} $locked {
+    set inst [$chip findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+}
+puts "eco: $resized cells resized, the rest of the placement held"
 check_placement -verbose
 
 # NETS WITH ROUTER MARKERS

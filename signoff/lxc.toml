@@ -69,9 +69,10 @@ reason = "asynchronous ring reset, synchronised by two plain flops"
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchroniser flops take their scan inputs, and the tester holds both resets released"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "in functional mode scan_en is held low, and inside each slice it deselects every scan input, which the slice timing view cannot show"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -271,6 +271,32 @@ foreach leaf $macro_leaves {
     }
 }
 
+# LONE REGISTERS
+# The tree builder can hang a register on an upper level beside that level's buffers, a stage ahead
+# of the rest. One such register came 34 ps ahead of every other sink after routing, and the skew
+# across the hierarchy reached 107 ps. Each gets a leaf buffer of its own beside it.
+set lone 0
+foreach inst [concat [tree_buffers $register_net] [tree_buffers $ring_net]] {
+    set net [[$inst findITerm Y] getNet]
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match clkbuf_* [[$iterm getInst] getName]]} { incr buffers } else { lappend registers $iterm }
+    }
+    if {$buffers == 0} continue
+    foreach iterm $registers {
+        lassign [center [[$iterm getInst] getBBox]] x y
+        set leaf_net [clock_buffer clkbuf_lone_$lone $clock_buffer $x $y $net]
+        $iterm disconnect
+        $iterm connect $leaf_net
+        incr lone
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "tree: $lone registers on upper tree levels given a leaf buffer"
+
 # CLOCK SLEW
 # The register tree's upper levels fan out over the whole north strip, and some of their loads see
 # more than the 40 ps limit at SS from a BUFx12. Those drivers are upsized before the balance.
