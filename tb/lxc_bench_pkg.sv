@@ -247,7 +247,7 @@ package lxc_bench_pkg;
     bit        access_error;
     bit [1:0]  forward_due = 2'b00;        // by edges still to go
     bit [63:0] forward_flit [2];
-    bit [1:0]  output_open = 2'b00;
+    bit [1:0]  output_open = 2'b11;  // at power-on the node's output holds no known flit until the reset reaches it
     int        ring_low_edges = 0;
     int        ring_high_edges = 0;
     bit        ring_was_reset = 1'b0;

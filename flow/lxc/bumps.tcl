@@ -5,9 +5,11 @@ set chip [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # BUMPS
-# Each rail has its own 40 um grid of 16 um bumps, centred on that rail's crossings of the M8 and M9
-# straps. A bump feeds the grid at points 2 um apart along the M9 strap under its footprint.
+# Each rail has its own 40 um grid of 16 um bumps, centred on crossings of that rail's M8 and M9
+# straps: VDD from its first crossing, VSS half a pitch further in both directions. A bump feeds the
+# grid at points 2 um apart along the M9 strap under its footprint.
 set bump_size 16.0
+set bump_pitch [expr {round(40.0 * $dbu)}]
 set point_step 2.0
 
 proc strap_boxes {net layer} {
@@ -29,12 +31,21 @@ foreach rail {VDD VSS} {
     set columns [strap_boxes $net M9]
     set rows [strap_boxes $net M8]
     if {![llength $columns] || ![llength $rows]} { error "bumps: $rail has no M8 or M9 straps" }
+    if {$rail eq "VDD"} {
+        set origin_x [tcl::mathfunc::min {*}[lmap column $columns { expr {([$column xMin] + [$column xMax]) / 2} }]]
+        set origin_y [tcl::mathfunc::min {*}[lmap row $rows { expr {([$row yMin] + [$row yMax]) / 2} }]]
+    } else {
+        incr origin_x [expr {$bump_pitch / 2}]
+        incr origin_y [expr {$bump_pitch / 2}]
+    }
     set points {}
     set bumps 0
     foreach column $columns {
         set x [expr {([$column xMin] + [$column xMax]) / 2}]
+        if {($x - $origin_x) % $bump_pitch != 0} continue
         foreach row $rows {
             set y [expr {([$row yMin] + [$row yMax]) / 2}]
+            if {($y - $origin_y) % $bump_pitch != 0} continue
             if {$x < [$row xMin] || $x > [$row xMax] || $y < [$column yMin] || $y > [$column yMax]} continue
             incr bumps
             set half [expr {round($bump_size / 2 * $dbu)}]

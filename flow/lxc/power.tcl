@@ -6,15 +6,17 @@ set_voltage_domain -power VDD -ground VSS
 
 # TOP GRID
 # Rails on M1 and M2, the top's own straps on M5 and M6, and M7 stepping up to the M8 and M9 mesh.
-# Each rail's M9 straps repeat every 40 um under its own bump grid.
+# The slices draw 7 W/mm2, and with 1.6 um straps every 40 um the mesh alone dropped 6% at the top's
+# own cells between the slices. So M8 and M9 carry 2 um straps, the layers' widest, every 8 um, and
+# every fifth crossing of a rail lies under one of its bumps.
 define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 3.8
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 3.8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
