@@ -101,8 +101,10 @@ yet, the row says so.
    * - 12
      - A 12 um strip under the notch reaches 1 um into it.
      - minor
-     - An 11 um strip. Fixed again at RTL freeze.
-     - Top floorplan script.
+     - An 11 um strip at first. Its global routes then took every M2, M4
+       and M6 track past the notch corner, so the strip is 15 um at RTL
+       freeze.
+     - Top floorplan script (run ``top_route_strip15``).
    * - 13
      - Registers behind a clock gate miss the synchronous reset.
      - minor
@@ -192,3 +194,26 @@ yet, the row says so.
      - Open. The repair has to come before detailed routing without flooding
        the ingress corner, or the hold cells have to sit beside their loads.
      - ``slice_signoff_regrid``
+   * - 26
+     - The top's M8 and M9 mesh of 1.6 um straps every 40 um drops 6% at the
+       top's own cells between the slices, which draw about 7 W/mm2 through
+       upper metals of 0.4 ohm a square.
+     - serious
+     - 2 um straps (the layers' widest) every 8 um on M8 and M9, with each
+       rail's bumps on every fifth crossing.
+     - ``top_route_strip15``, ``top_signoff_grid``
+   * - 27
+     - The clock tree builder hangs a lone register on an upper tree level,
+       one stage ahead of every other sink, and the skew across the
+       hierarchy reaches 107 ps at SS.
+     - serious
+     - The top's tree script gives each such register a leaf buffer of its
+       own.
+     - Flat timing (runs ``top_route_strip15``, ``top_signoff_grid``)
+   * - 28
+     - The ECO stage legalises the whole placement again, which moves taps
+       away from the port buffers (104 cells over 30 um from a tap) and
+       reroutes thousands of nets.
+     - serious
+     - The ECO holds every unchanged cell through legalisation.
+     - ``top_route_strip15``, ``top_signoff_grid``

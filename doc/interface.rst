@@ -568,7 +568,10 @@ Resets
 
 While a domain is in reset, every valid and ready that it drives is low:
 ``ch_req_valid``, ``ch_rd_ready`` and ``ch_wr_valid`` of each slice during the
-core reset, and ``ring_out_valid`` during the ring reset.
+core reset, and ``ring_out_valid`` during the ring reset. A domain enters
+reset through its synchroniser, so the ring node's outputs follow it from the
+fourth rising edge of ``ring_clk`` that samples ``ring_rst_n`` low. Before that
+they hold what the node last drove, and at power-on any value.
 
 The core logic leaves reset at the fourth rising edge of ``core_clk`` that
 samples ``core_rst_n`` high, so ``chN_rd_ready`` rises after the fifth such

@@ -334,13 +334,13 @@ The top is a 3:2 bounding box with its north-east quarter notched out for the
 CXL link layer's retry buffers. The four slices stand in a row along the south
 edge in channel order, west to east, each directly above its controller.
 
-* Height: an 8.1 um strip for the port buffers, the 153.4 um slices and an
-  11 um strip under the notch give 172.5 um (rounded to the row pitch) for the
-  lower half, so 345.1 um in all.
-* Width: 1.5 x 345.1 = 517.6 um. The four slices and three channels of 10 um
-  take 486.2 um, which leaves 15.7 um at each end.
-* Slices 2 and 3 (from x = 263.8 um) lie under the notch, which starts at
-  x = 258.8 um. The 11 um strip carries their job and register links and the
+* Height: an 8.1 um strip for the port buffers, the 153.4 um slices and a
+  15 um strip under the notch give 176.6 um (rounded to the row pitch) for the
+  lower half, so 353.2 um in all.
+* Width: 1.5 x 353.2 = 529.7 um. The four slices and three channels of 10 um
+  take 486.2 um, which leaves 21.8 um at each end.
+* Slices 2 and 3 (from x = 269.9 um) lie under the notch, which starts at
+  x = 264.9 um. The strip carries their job and register links and the
   clock branches.
 * The north-west quarter holds the ring node, the job sequencer and the format
   table macros.
@@ -348,8 +348,8 @@ edge in channel order, west to east, each directly above its controller.
   Ring, clock, reset and scan pins are on the west edge. The north and east
   edges and the inner edges of the notch carry no pins.
 
-The die is the L-shaped polygon of 517.6 x 345.1 um less 258.8 x 172.5 um,
-133,950 um2. The plan's first figures (450 x 300 um) assumed the 100 x 131 um
+The die is the L-shaped polygon of 529.7 x 353.2 um less 264.9 x 176.6 um,
+140,310 um2. The plan's first figures (450 x 300 um) assumed the 100 x 131 um
 slice.
 
 Outline at RTL freeze
@@ -364,12 +364,16 @@ its core, inside the 2-point band, so it stays the outline:
 
 * Slice: 114.048 x 153.360 um.
 * Top: the slices in a row with three 10 um channels take 486.2 um. With the
-  8.1 um port-buffer strip, a slice and the 11 um strip under the notch, the
-  lower half is 172.53 um tall (639 rows), so the 3:2 bounding box is
-  517.59 x 345.06 um, and the notch is half its width and half its height.
+  8.1 um port-buffer strip, a slice and the 15 um strip under the notch, the
+  lower half is 176.58 um tall (654 rows), so the 3:2 bounding box is
+  529.74 x 353.16 um, and the notch is half its width and half its height.
 
-The top's bounding-box area, 178,600 um2, is the figure that becomes the
-outline goal. The die inside it is 133,950 um2.
+The strip under the notch was 11 um at first. The top's first detailed
+route (run ``top_route_first``) found every M2, M4 and M6 track past the
+notch corner taken by global routes, and stopped with its markers at that
+corner, so the strip grew to 15 um (run ``top_route_strip15``). The top's
+bounding-box area, 187,080 um2, is the figure that becomes the outline goal.
+The die inside it is 140,310 um2.
 
 RTL freeze
 ~~~~~~~~~~
@@ -400,10 +404,17 @@ Power
   to feed the rail ends in the pin channels, and M5 straps every 0.96 um over
   the macros down to their M4 supply stripes.
 * Top: an M8 and M9 mesh over the whole die, stepping down through M7 to the
-  slices' M6 pins and the top's own M5 and M6 straps.
+  slices' M6 pins and the top's own M5 and M6 straps. M8 and M9 carry 2 um
+  straps (the layers' widest) every 8 um, alternating ``VDD`` and ``VSS``, and
+  M7 pairs of 0.544 um straps every 10.8 um. The first top grid had 1.6 um
+  M8 and M9 straps every 40 um, and the mesh alone then dropped 6% at the
+  top's own cells between the slices (run ``top_route_strip15``), since the
+  slices draw about 7 W/mm2 and the upper metals have 0.4 ohm a square.
 * The chip feeds ``VDD`` and ``VSS`` through 16 um bumps, each rail on its
   own 40 um grid, so the top's sources are the points of each bump's footprint
-  on the M9 straps.
+  on the M9 straps. Each rail's bumps sit on every fifth crossing of its
+  M8 and M9 straps, those of ``VSS`` 20 um from those of ``VDD`` in both
+  directions.
 
 The static drop limit is 2% per rail across both levels. We give 0.5% to the
 slice and 1.5% to the top, because a block's own drop from its pins is small

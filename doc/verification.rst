@@ -165,8 +165,14 @@ Open points
   believe it is equivalent, but no proof was run.
 * Gate-level simulation passed at the slice level on the synthesised and the
   routed netlist (24 of 24 items, runs ``slice_signoff_first`` and
-  ``slice_signoff_regrid``). At the top it
-  has not run, since the top is not routed.
+  ``slice_signoff_regrid``). At the top its first run failed every item from
+  the third random start and from all ones (run ``top_route_strip15``): the
+  ring monitor of the testbench took ``ring_out`` as known from time zero,
+  while the ring node's output register holds its power-on value until the
+  reset reaches it through its synchroniser. The monitor now starts with the
+  output open, as it already was for the first edges of every later reset,
+  and the gate-level runs pass (24 of 24). The Interface's Resets section
+  states when the node is in reset.
 * The response slot rule of the ring node (the first free cycle) is not
   checked by the testbench.
 * The scan shift passes on the slice's routed database (8 chains) and on the

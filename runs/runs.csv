@@ -37,3 +37,6 @@ slice_signoff_regrid (ECO),detailed route (stopped),1.8,0.0,,,1890,
 slice_signoff_regrid,sign-off (SIGNOFF OPEN),4.4,0.0,1.3,0,0,7270
 top_route_first (table guides),detailed route (failed),27.5,0.0,4.7,0,,3371
 top_route_first,detailed route (stopped),22.2,0.0,5.0,0,19,3459
+top_route_strip15,detailed route,70.2,0.0,-10.0,0,0,3304
+top_route_strip15 (ECO),detailed route,-0.9,-0.9,3.9,,0,3394
+top_route_strip15,sign-off (SIGNOFF FAIL),-0.9,-0.9,4.2,0,,3394
