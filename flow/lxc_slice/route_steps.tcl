@@ -1,0 +1,389 @@
+# CLOCK TREE BEFORE GLOBAL ROUTE
+# The ingress corner's register buffers hang on one tree net that spans 30 um of that corner, and
+# its loads saw up to 63 ps of slew after routing. Such a net is split: its loads are cut into
+# groups along their wider spread, and each group gets its own driver, fed from the same parent
+# net, so the tree keeps its depth. The drivers stay at the old driver's place, since placed at
+# the group centres they pushed 300 um of cells aside in the crowded corner and made its other
+# registers 9 ps later, and hold repair then needed 224 cells there instead of 123.
+set clock_split_group 5
+
+proc load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+proc centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc before_global_route {} {
+    global clock_split_group clock_tree_buffer macro_clock_slew_ps
+    set chip [ord::get_db_block]
+    estimate_parasitics -placement
+
+    # NETS TO SPLIT
+    set split_nets {}
+    foreach net [$chip getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+        set loads 0
+        set leaves 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            if {[string match clkbuf_leaf_* [[$iterm getInst] getName]]} { incr leaves }
+        }
+        if {$loads <= $clock_split_group || $leaves < $loads} continue
+        if {[load_slew $net] > $macro_clock_slew_ps} { lappend split_nets $net }
+    }
+
+    # SPLIT
+    set copies 0
+    set group_nets {}
+    foreach net $split_nets {
+        set driver [[$net getFirstOutput] getInst]
+        set parent [[$driver findITerm A] getNet]
+        set origin [$driver getLocation]
+        set master [[ord::get_db] findMaster $clock_tree_buffer]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads [concat [list $iterm] [centre $iterm]] }
+        }
+        set xs [lmap load $loads { lindex $load 1 }]
+        set ys [lmap load $loads { lindex $load 2 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set loads [lsort -integer -index $axis $loads]
+        set groups [expr {([llength $loads] + $clock_split_group - 1) / $clock_split_group}]
+        set size [expr {double([llength $loads]) / $groups}]
+        puts "route_steps: [$net getName] split into $groups groups, load slew [format %.1f [load_slew $net]] ps"
+        lappend group_nets $net
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $loads [expr {round($group * $size)}] [expr {round(($group + 1) * $size) - 1}]]
+            if {$group == 0} {
+                set buffer $driver
+                $buffer swapMaster $master
+            } else {
+                set buffer [odb::dbInst_create $chip $master [$driver getName]_split_$group]
+                set group_net [odb::dbNet_create $chip [$net getName]_split_$group]
+                lappend group_nets $group_net
+                $group_net setSigType CLOCK
+                [$buffer findITerm A] connect $parent
+                [$buffer findITerm Y] connect $group_net
+                foreach member $members {
+                    set iterm [lindex $member 0]
+                    $iterm disconnect
+                    $iterm connect $group_net
+                }
+                assign_ndr -ndr trunk -net [$group_net getName]
+                incr copies
+            }
+            $buffer setLocation {*}$origin
+            $buffer setPlacementStatus PLACED
+        }
+    }
+    if {$copies} {
+        detailed_placement
+        estimate_parasitics -placement
+        foreach net $group_nets {
+            puts "route_steps: [$net getName] load slew now [format %.1f [load_slew $net]] ps"
+        }
+    }
+
+    # TREE HELD IN PLACE
+    # Legalisation after each repair moved tree buffers, and the incremental global route then took
+    # their trunk nets onto M3 and M4, outside the trunk layers. The tree cells are held from here
+    # to the end of the stage.
+    foreach inst [$chip getInsts] {
+        if {[string match clkbuf_* [$inst getName]] || [string match clkload* [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
+
+# CHANNEL INPUT CHAINS
+# Between a channel input and its first register stand an input buffer and the hold cells, each
+# a net of its own. The ingress corner has no room for them beside their pins, so legalisation
+# scatters them, and a weak hold cell then drives a long wire. The cells stay where they are, but
+# their order along the chain is chosen afresh, so that each wire is driven by a cell that can
+# carry its length. Reach is in um at the slow corner under the 60 ps limit.
+set chain_reach_um {HB3* 7 HB2* 9 BUFx2_* 22 BUFx3_* 28 BUFx4* 35 BUF* 40}
+
+proc reach {master} {
+    global chain_reach_um
+    foreach {pattern length} $chain_reach_um {
+        if {[string match $pattern $master]} { return $length }
+    }
+    return 7
+}
+
+proc orders {cells} {
+    if {[llength $cells] <= 1} { return [list $cells] }
+    set result {}
+    foreach cell $cells {
+        foreach tail [orders [lsearch -all -inline -exact -not $cells $cell]] {
+            lappend result [concat [list $cell] $tail]
+        }
+    }
+    return $result
+}
+
+proc input_chains {} {
+    set chains {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || ![string match ch_* [$bterm getName]]} continue
+        set net [$bterm getNet]
+        set nets [list $net]
+        set cells {}
+        set hold 0
+        while {1} {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { lappend loads $iterm }
+            }
+            if {[llength $loads] != 1} break
+            set inst [[lindex $loads 0] getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|HB)} $master]} break
+            if {[string match HB* $master] || [string match hold* [$inst getName]]} { set hold 1 }
+            lappend cells $inst
+            set net [[$inst findITerm Y] getNet]
+            lappend nets $net
+        }
+        if {$hold && [llength $cells] >= 2 && [llength $cells] <= 6} {
+            lappend chains [list $bterm $cells $nets $loads]
+        }
+    }
+    return $chains
+}
+
+proc reorder_input_chains {} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set changed 0
+    set chains [input_chains]
+    foreach chain $chains {
+        lassign $chain bterm cells nets loads
+        set box [$bterm getBBox]
+        set start [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+            lassign [centre $iterm] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set end [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+
+        # The port's driver is taken to reach 40 um. A chain whose wires are all within reach keeps
+        # its order. Otherwise the order with the longest total wire among those within reach wins,
+        # since a shorter chain loses hold, and with none within reach the smallest worst share.
+        set current_worst 0.0
+        set best {}
+        set best_worst 0
+        set best_total 0
+        foreach order [concat [list $cells] [orders $cells]] {
+            set worst 0.0
+            set total 0.0
+            set from $start
+            set length_reach 40.0
+            foreach inst [concat $order [list {}]] {
+                set to [expr {$inst eq "" ? $end : [centre [$inst findITerm A]]}]
+                set length [expr {double(abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])) / $dbu}]
+                set worst [expr {max($worst, $length / $length_reach)}]
+                set total [expr {$total + $length}]
+                if {$inst ne ""} {
+                    set from [centre [$inst findITerm Y]]
+                    set length_reach [reach [[$inst getMaster] getName]]
+                }
+            }
+            if {$best eq ""} {
+                set current_worst $worst
+                if {$worst <= 1.0} break
+            }
+            set better [expr {$best eq "" || ($worst <= 1.0 ? ($best_worst > 1.0 || $total > $best_total) : $worst < $best_worst)}]
+            if {$better} {
+                set best $order
+                set best_worst $worst
+                set best_total $total
+            }
+        }
+        if {$current_worst <= 1.0 || $best_worst >= $current_worst} continue
+        if {$best eq $cells} continue
+
+        # Port nets carry bus brackets, so nets are passed as objects, never as patterns.
+        foreach inst $cells {
+            foreach pin {A Y} {
+                disconnect_pin [sta::find_net [[[$inst findITerm $pin] getNet] getName]] [get_pins [$inst getName]/$pin]
+            }
+        }
+        set index 0
+        foreach inst $best {
+            connect_pin [sta::find_net [[lindex $nets $index] getName]] [get_pins [$inst getName]/A]
+            incr index
+            connect_pin [sta::find_net [[lindex $nets $index] getName]] [get_pins [$inst getName]/Y]
+        }
+        incr changed
+    }
+    puts "route_steps: $changed of [llength $chains] channel input chains reordered"
+}
+
+proc slew_violators {{limit_ps 60}} {
+    set_max_transition $limit_ps [current_design]
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators
+    set report [utl::redirectStringEnd]
+    set_max_transition 60 [current_design]
+    set nets {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {$net ne ""} { dict set nets [get_full_name $net] 1 }
+    }
+    return [dict keys $nets]
+}
+
+# LONG SIGNAL WIRES
+# A net still over the slew limit that runs further than this gets one repeater halfway. The
+# ch_wr_ready input wire is such a net: 90 um from its pin to the write-enable logic, where
+# setup repair had taken out the repeaters that repair_design put in.
+set repeater_span_um 40
+set repeater_cell BUFx12f_ASAP7_75t_SL
+
+proc add_repeaters {} {
+    global repeater_span_um repeater_cell
+    set chip [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set added 0
+    foreach name [slew_violators] {
+        set net [$chip findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
+        lassign [centre [$net getFirstOutput]] driver_x driver_y
+        set sum_x 0
+        set sum_y 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [centre $iterm] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr loads
+        }
+        if {$loads == 0} continue
+        set load_x [expr {$sum_x / $loads}]
+        set load_y [expr {$sum_y / $loads}]
+        if {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu) < $repeater_span_um} continue
+        set location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
+        insert_buffer -net $name -buffer_cell $repeater_cell -location $location \
+            -buffer_name repeater -net_name repeater_net
+        incr added
+    }
+    puts "route_steps: $added long-wire repeaters"
+}
+
+# Routed slews ran above the global-route estimate, so cells are moved from this slew on.
+set move_limit_ps 54
+
+proc move_chain_drivers {} {
+    global move_limit_ps
+    set chip [ord::get_db_block]
+    set moves {}
+    foreach name [slew_violators $move_limit_ps] {
+        set net [$chip findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|HB)} $master]} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        set source_net [[$inst findITerm A] getNet]
+        if {[llength $loads] != 1 || $source_net eq "NULL"} continue
+        set source [$source_net getFirstOutput]
+        if {$source ne "NULL"} {
+            set from [centre $source]
+            set source_reach [reach [[[$source getInst] getMaster] getName]]
+        } elseif {[llength [$source_net getBTerms]] == 1} {
+            set box [[lindex [$source_net getBTerms] 0] getBBox]
+            set from [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set source_reach 40.0
+        } else {
+            continue
+        }
+        set to [centre [lindex $loads 0]]
+        set fraction [expr {double($source_reach) / ($source_reach + [reach $master])}]
+        set x [expr {round([lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0]) - [[$inst getMaster] getWidth] / 2)}]
+        set y [expr {round([lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1]))}]
+        lappend moves [list $inst $x $y]
+    }
+    global_route -start_incremental
+    foreach move $moves {
+        lassign $move inst x y
+        $inst setLocation $x $y
+    }
+    detailed_placement
+    global_route -end_incremental
+    puts "route_steps: [llength $moves] chain cells moved toward their loads"
+}
+
+proc after_timing_repair {} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    detailed_placement
+    add_repeaters
+    detailed_placement
+    global_route -end_incremental
+
+    # REMAINING SLEW, SETUP AND HOLD
+    # The chains and the repeaters are kept out of these repairs: repair_design would size the hold
+    # cells down and lose their delay, and setup repair took the repeaters out before.
+    estimate_parasitics -global_routing
+    set kept [get_cells -quiet repeater*]
+    foreach chain [input_chains] {
+        foreach net [lrange [lindex $chain 2] 1 end] { lappend kept [sta::find_net [$net getName]] }
+    }
+    set kept [concat $kept [get_nets -quiet -of_objects [get_cells -quiet repeater*]]]
+    set_dont_touch $kept
+    repair_design -slew_margin 0 -cap_margin 0
+    repair_timing -setup -repair_tns 100 -max_passes 10
+    repair_hold
+    unset_dont_touch $kept
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+
+    # CHAIN ORDER
+    # A resizer step straight after these edits stopped with EST-0104 (inconsistent parasitics
+    # state), so the next one comes only after a further incremental route.
+    global_route -start_incremental
+    detailed_placement
+    reorder_input_chains
+    detailed_placement
+    global_route -end_incremental
+
+    # CELLS MOVED TOWARD THEIR LOADS
+    # Where a chain cell still drives past its reach, it is moved onto the line from its source to
+    # its load, at the point that shares the length between the two wires by their drivers' reach.
+    estimate_parasitics -global_routing
+    move_chain_drivers
+
+    # HOLD AFTER THE MOVES
+    estimate_parasitics -global_routing
+    repair_hold
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+
+    # TREE RELEASED
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+    }
+}
