@@ -40,3 +40,6 @@ top_route_first,detailed route (stopped),22.2,0.0,5.0,0,19,3459
 top_route_strip15,detailed route,70.2,0.0,-10.0,0,0,3304
 top_route_strip15 (ECO),detailed route,-0.9,-0.9,3.9,,0,3394
 top_route_strip15,sign-off (SIGNOFF FAIL),-0.9,-0.9,4.2,0,,3394
+slice_signoff_r3,global route,10.2,0.0,5.0,0,,7276
+slice_signoff_r3,detailed route,8.1,0.0,2.6,0,0,7276
+slice_signoff_r3,sign-off (SIGNOFF FAIL on stale pending rows),8.9,0.0,2.6,0,0,7276
