@@ -239,14 +239,15 @@ ci: function-lxc_slice function-lxc tech-check tech-refuses-loose place-lxc_slic
 	scan-shift-lxc_slice scan-shift-refuses-damage
 
 # LAYOUT PICTURES
+# KLayout reads a LEF path from the DEF's folder, so the slice's abstract is named by its full path.
 runs/%_place.png: $(BUILD)/%/3_place.odb flow/picture.py
 	ODB=$< DEF=$(BUILD)/$*/3_place.def $(OPENROAD) -log $(BUILD)/$*/picture.log flow/picture.tcl
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/$*/3_place.def -rd png_file=$@ \
-		-rd extra_lefs=$(if $(filter lxc,$*),$(slice_views)/lxc_slice.lef,) -rd width=900 -rd height=$(if $(filter lxc,$*),600,1180)
+		-rd extra_lefs=$(if $(filter lxc,$*),$(abspath $(slice_views)/lxc_slice.lef),) -rd width=900 -rd height=$(if $(filter lxc,$*),600,1180)
 
 runs/lxc_slice_final.png: $(BUILD)/lxc_slice/6_final.def flow/picture.py
 	klayout -zz -r flow/picture.py -rd def_file=$< -rd png_file=$@ -rd extra_lefs= -rd width=900 -rd height=1180
 
 runs/lxc_final.png: $(BUILD)/lxc/6_final.def flow/picture.py
-	klayout -zz -r flow/picture.py -rd def_file=$< -rd png_file=$@ -rd extra_lefs=$(slice_views)/lxc_slice.lef -rd width=900 -rd height=600
+	klayout -zz -r flow/picture.py -rd def_file=$< -rd png_file=$@ -rd extra_lefs=$(abspath $(slice_views)/lxc_slice.lef) -rd width=900 -rd height=600
 include scripts/checks.mk

@@ -40,38 +40,34 @@ foreach net [$chip getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Only new and resized cells move, so the rest stay where their wires reach them.
+# Taps and the clock tree stay where they are. The taps are placed locked, and an earlier ECO that
+# freed every locked cell let the legaliser move them out of reach of the port buffers (104 cells
+# over 30 um from a tap at the top). Tree buffers moved by the legaliser had their nets taken off the
+# trunk layers by the incremental route (94.98% left on M6 and M7 at the top, and a 51 ps slew at an
+# H-tree buffer), so they are locked too. Holding every other cell as well, with a 25% slew margin
+# that added 1,747 buffers, left the router at 8,777 markers in its third round.
 remove_fillers
-set locked [dict create]
+set held {}
 foreach inst [$chip getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
     $inst setPlacementStatus LOCKED
-    dict set locked [$inst getName] [[$inst getMaster] getName]
+    lappend held $inst
 }
+puts "eco: [llength $held] clock tree cells held"
 
 # REPAIRS
 # Delay cells over longer wires after legalization are the slew misses left by the route stage.
-# Electrical repair comes first, then hold with plain buffers only. The new buffers' wires are
-# estimated, and at the top they came out up to 30% slower once routed, with setup 1 ps short, so
-# both repairs keep a wider margin here than at global route.
+# Electrical repair comes first, then hold with plain buffers only. At the top, setup came out 1 ps
+# short once the new buffers were routed, so the setup repair keeps a margin.
 global_route -start_incremental
-repair_design -slew_margin 25 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin_ps
 repair_scan_input_hold
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 5
-set resized 0
-dict for {name master} $locked {
-    set inst [$chip findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] eq $master} continue
-    $inst setPlacementStatus PLACED
-    incr resized
-}
 detailed_placement
-dict for {name master} $locked {
-    set inst [$chip findInst $name]
-    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
-}
-puts "eco: $resized cells resized, the rest of the placement held"
+foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # NETS WITH ROUTER MARKERS
