@@ -211,9 +211,10 @@ yet, the row says so.
        own.
      - Flat timing (runs ``top_route_strip15``, ``top_signoff_grid``)
    * - 28
-     - The ECO stage legalises the whole placement again, which moves taps
-       away from the port buffers (104 cells over 30 um from a tap) and
-       reroutes thousands of nets.
+     - The ECO stage freed every locked cell before legalising, which moved
+       taps away from the port buffers (104 cells over 30 um from a tap).
      - serious
-     - The ECO holds every unchanged cell through legalisation.
-     - ``top_route_strip15``, ``top_signoff_grid``
+     - The ECO leaves the taps locked and holds the clock tree. Holding every
+       other cell as well left the detailed router far from closing.
+     - ``top_route_strip15``; the placement check passes in
+       ``top_signoff_grid``

@@ -176,5 +176,6 @@ Open points
 * The response slot rule of the ring node (the first free cycle) is not
   checked by the testbench.
 * The scan shift passes on the slice's routed database (8 chains) and on the
-  top's placed database, in zero delay. The top's chains 0 to 31, from its
+  top's routed database (its own 5 chains, run ``top_signoff_grid``), in zero
+  delay. The top's chains 0 to 31, from its
   pins through the spines to the slices, are not simulated.

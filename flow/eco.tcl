@@ -42,10 +42,10 @@ foreach net [$chip getNets] {
 
 # Taps and the clock tree stay where they are. The taps are placed locked, and an earlier ECO that
 # freed every locked cell let the legaliser move them out of reach of the port buffers (104 cells
-# over 30 um from a tap at the top). Tree buffers moved by the legaliser had their nets taken off the
-# trunk layers by the incremental route (94.98% left on M6 and M7 at the top, and a 51 ps slew at an
-# H-tree buffer), so they are locked too. Holding every other cell as well, with a 25% slew margin
-# that added 1,747 buffers, left the router at 8,777 markers in its third round.
+# over 30 um from a tap at the top). Tree buffers are locked too, since in the slice's route stage
+# the legaliser moved them and the incremental route took their nets off the trunk layers. Holding
+# every other cell as well, with a 25% slew margin that added 1,747 buffers, left the router at
+# 8,777 markers in its third round.
 remove_fillers
 set held {}
 foreach inst [$chip getInsts] {

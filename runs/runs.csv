@@ -43,3 +43,7 @@ top_route_strip15,sign-off (SIGNOFF FAIL),-0.9,-0.9,4.2,0,,3394
 slice_signoff_r3,global route,10.2,0.0,5.0,0,,7276
 slice_signoff_r3,detailed route,8.1,0.0,2.6,0,0,7276
 slice_signoff_r3,sign-off (SIGNOFF FAIL on stale pending rows),8.9,0.0,2.6,0,0,7276
+slice_signoff_r3,sign-off (SIGNOFF OPEN),8.9,0.0,2.6,0,0,7276
+top_signoff_grid,global route,44.8,0.0,5.0,0,,3315
+top_signoff_grid,detailed route,65.4,0.0,-7.9,0,0,3315
+top_signoff_grid (ECO),detailed route,18.9,0.0,5.0,,0,3379

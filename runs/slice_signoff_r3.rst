@@ -145,8 +145,16 @@ the detailed router, about 0.3 um for each of the 499 trunk pins plus a few
 3 um detours beside the macro pin channels (``clknet_5_14_0`` and
 ``clknet_3_3_0``).
 
-Not run: the ECO stage (``NO_ECO=lxc_slice``), the full sign-off after the
-pending rows were edited (only its electrical group), the top, flat timing
-and the four-state reset simulation. The LEF pins and size equal those of the
-previous views, and only the west edge of the blanket obstruction moved, by
-8 nm.
+With the pending rows edited, the full run was repeated on the same views
+in the project's build (``signoff run signoff/lxc_slice.toml -j 6 --record``,
+14.6 minutes)::
+
+    OPEN  electrical   11 of 13 items passed, 188 s
+    SIGNOFF OPEN lxc_slice (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's flat timing with these views passes (run ``top_signoff_grid``).
+
+Not run: the ECO stage (``NO_ECO=lxc_slice``) and the four-state reset
+simulation on these views. The LEF pins and size equal those of the previous
+views, and only the west edge of the blanket obstruction moved, by 8 nm,
+which the top's ``macros`` check finds (run ``top_signoff_grid``).

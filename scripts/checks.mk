@@ -126,11 +126,12 @@ ir-spread-lxc:
 	$(ir_spread_inputs) BUMPS=signoff/lxc.bumps.toml OUT=$(CHECKS)/lxc \
 	  $(RUN_CHECK) ir_spread $(CHECKS)/lxc/ir_spread.log $(CHECK_OPENROAD) scripts/ir_spread.tcl
 
-# The damaged bump file keeps only the bumps west of x = 100 um, which leaves slice 3 far from any.
+# The damaged bump file keeps only the bumps west of x = 100 um, which leaves the east far from any.
 ir-spread-refuses-damage:
 	mkdir -p $(CHECKS)/damaged
 	awk '/^ *\["M9"/ { split($$0, point, /[ ,\]]+/); if (point[3] + 0 >= 100) next } { print }' signoff/lxc.bumps.toml \
 	  > $(CHECKS)/damaged/bumps_west.toml
 	! $(ir_spread_inputs) BUMPS=$(CHECKS)/damaged/bumps_west.toml OUT=$(CHECKS)/damaged \
 	  $(RUN_CHECK) ir_spread $(CHECKS)/damaged/ir_spread.log $(CHECK_OPENROAD) scripts/ir_spread.tcl
-	grep -q "^FAIL VDD drops [0-9.]*% at u_slice3" $(CHECKS)/damaged/ir_spread.log
+	grep -q "^FAIL VDD drops [0-9.]*% at .*, above 1.5%" $(CHECKS)/damaged/ir_spread.log
+	grep -q "^FAIL VSS drops [0-9.]*% at .*, above 1.5%" $(CHECKS)/damaged/ir_spread.log
