@@ -145,4 +145,4 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 kit under
 - The surviving mutants and the checks not yet run are listed in the
   verification notes.
 
-The results and open items above describe commit COMMIT.
+The results and open items above describe commit d6d6428.
