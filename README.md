@@ -75,9 +75,9 @@ testbench, coverage and mutants, checks the generated long-life set-up,
 synthesises and places the slice and synthesises the top, runs
 `signoff --early` on both, the floorplan and scan check of the placed slice,
 the scan shift simulation of its chains and the four-state reset simulation,
-each check also on a damaged input that it must refuse. It took 20.8 minutes
-from a clean checkout of commit 9b8e797 with an empty HOME on 8 threads, with
-an ECO and a sign-off run of the top on the machine beside it.
+each check also on a damaged input that it must refuse. It took 19.1 minutes
+from a clean checkout of commit 1aa1ab7 with an empty HOME on 8 threads, with
+nothing else running.
 
 `make signoff` builds every level to GDS through the clock tree, routing and
 the ECO stage, writes the hand-off views (`make handoff-lxc_slice
