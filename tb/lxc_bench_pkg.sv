@@ -25,6 +25,8 @@ package lxc_bench_pkg;
     int         write_stall = 0;
     int         read_gap = 0;
     bit         hold = 1'b0;            // refuse every request while set
+    int         drop_after = 0;         // write transfers of a burst before ready drops for 5 cycles, 0 never
+    bit         log_requests = 1'b0;    // keep the address of every taken request
     line_memory memory;
 
     expected_t  expected_reads[$];
@@ -39,6 +41,11 @@ package lxc_bench_pkg;
     longint     poisoned_words;
     longint     read_transfers;
     longint     write_transfers;
+    longint     held_read_writes;       // write transfers while read data waited
+    int         open_reads;             // taken read requests whose data is not yet taken
+    int         open_writes;            // taken write requests whose data has not arrived
+    bit [31:0]  read_log[$];
+    bit [31:0]  write_log[$];
 
     function new(int number);
       channel = number;
@@ -53,6 +60,9 @@ package lxc_bench_pkg;
       last_read_transfer = -1;
       last_write_request = -1;
       first_write_transfer = -1;
+      held_read_writes = 0;
+      read_log.delete();
+      write_log.delete();
     endfunction
 
     function void quiet();
@@ -62,6 +72,8 @@ package lxc_bench_pkg;
       slots = 0;
       write_slots = 0;
       hold = 1'b0;
+      drop_after = 0;
+      log_requests = 1'b0;
     endfunction
   endclass
 
@@ -569,6 +581,9 @@ package lxc_bench_pkg;
       if (channels[channel].expected_reads.size() > 0 || channels[channel].expected_writes.size() > 0)
         fail($sformatf("channel %0d left %0d reads and %0d writes of its jobs unrequested", channel,
                        channels[channel].expected_reads.size(), channels[channel].expected_writes.size()));
+      if (channels[channel].open_reads > 0 || channels[channel].open_writes > 0)
+        fail($sformatf("channel %0d finished its jobs with %0d read lines not taken and %0d write lines not sent",
+                       channel, channels[channel].open_reads, channels[channel].open_writes));
       compare_memory(channels[channel].memory, model_memory[channel], mismatches);
       foreach (mismatches[i]) begin
         if (i < 6)
@@ -1276,6 +1291,33 @@ package lxc_bench_pkg;
           channels[c].hold = 1'b0;
         wait_idle(4'hf);
         check_all();
+      end
+
+      // Read data waiting through a burst. A half is freed while its tile
+      // drains, so its next reads return inside the burst when the latency
+      // is 18, or when ch_wr_ready falls for 5 cycles in the second tile's
+      // drain. The controller then takes write data while it holds a read
+      // line that the slice refuses.
+      write_format(10, make_format(permutation_map(), 16'hffff, 1'b0));
+      write_format(11, make_format(pair_map(1'b1), 16'hffff, 1'b1));
+      for (int c = 0; c < 4; c++) begin
+        channels[c].quiet();
+        channels[c].latency = c < 2 ? 18 : 24;
+        channels[c].drop_after = c < 2 ? 0 : 20;
+        channels[c].mark();
+      end
+      sync_models();
+      push_fresh(0, 1'b0, 16'd128, 10, source, destination, stride);
+      push_fresh(1, 1'b1, 16'd128, 11, source, destination, stride);
+      push_fresh(2, 1'b0, 16'd128, 11, source, destination, stride);
+      push_fresh(3, 1'b1, 16'd128, 10, source, destination, stride);
+      wait_idle(4'hf);
+      check_all();
+      for (int c = 0; c < 4; c++) begin
+        $display("backpressure: channel %0d took %0d write lines while read data waited", c,
+                 channels[c].held_read_writes);
+        if (channels[c].held_read_writes == 0)
+          fail($sformatf("channel %0d never held read data through a write transfer", c));
       end
     endtask
 

@@ -63,6 +63,7 @@ module lxc_controller #(
   bit        burst_refused;
   bit        burst_transfer;
   bit        burst_last_transfer;
+  longint    burst_lines;
 
   // STALL GENERATORS
   int request_run;
@@ -71,6 +72,7 @@ module lxc_controller #(
   bit write_level;
   int gap_run;
   bit gap_level;
+  int drop_run;
 
   function automatic void report(string message);
     fail($sformatf("channel %0d cycle %0d: %s", CHANNEL, cycle, message));
@@ -149,6 +151,7 @@ module lxc_controller #(
     request_run = 0;
     write_run = 0;
     gap_run = 0;
+    drop_run = 0;
   end
 
   always @(posedge clk) begin
@@ -190,6 +193,7 @@ module lxc_controller #(
       rd_valid <= 1'b0;
       wr_ready <= 1'b0;
       in_burst = 1'b0;
+      drop_run = 0;
       last_req_valid = 1'b0;
       last_wr_valid = 1'b0;
     end else begin
@@ -216,6 +220,7 @@ module lxc_controller #(
           burst_refused = 1'b0;
           burst_transfer = 1'b0;
           burst_last_transfer = 1'b0;
+          burst_lines = 0;
         end
         if (rd_ready && in_burst) begin
           in_burst = 1'b0;
@@ -233,12 +238,20 @@ module lxc_controller #(
           if (wr_valid && !wr_ready)
             burst_refused = 1'b1;
           burst_last_transfer = wr_valid && wr_ready;
-          if (wr_valid && wr_ready)
+          if (wr_valid && wr_ready) begin
             burst_transfer = 1'b1;
+            burst_lines++;
+            if (state.drop_after > 0 && burst_lines == state.drop_after)
+              drop_run = 5;
+          end
         end
       end
 
       // WRITE DATA
+      // Write data must be taken while read data waits, or a burst that
+      // holds ch_rd_ready low would never end.
+      if (wr_valid && wr_ready && rd_valid && !rd_ready)
+        state.held_read_writes++;
       if (wr_valid && wr_ready && writes.size() > 0) begin
         written = writes.pop_front();
         check_outgoing(wr_data);
@@ -280,6 +293,8 @@ module lxc_controller #(
             complete_tiles = request_tile;
           end
           writes.push_back(written);
+          if (state.log_requests)
+            state.write_log.push_back(req_addr);
           write_requests++;
           state.last_write_request = cycle;
         end else begin
@@ -298,6 +313,8 @@ module lxc_controller #(
           entry.loaded = !pending_write_before(req_addr, order);
           entry.data = entry.loaded ? state.memory.fetch(req_addr) : '0;
           reads.push_back(entry);
+          if (state.log_requests)
+            state.read_log.push_back(req_addr);
         end
         order++;
       end
@@ -327,7 +344,11 @@ module lxc_controller #(
       else
         room = read_room && write_room;
       req_ready <= !state.hold && room && stall_step(state.request_stall, request_run, request_level);
-      wr_ready <= stall_step(state.write_stall, write_run, write_level);
+      wr_ready <= stall_step(state.write_stall, write_run, write_level) && drop_run == 0;
+      if (drop_run > 0)
+        drop_run--;
+      state.open_reads = reads.size();
+      state.open_writes = writes.size();
 
       last_req_valid = req_valid;
       last_req_ready = req_ready;
