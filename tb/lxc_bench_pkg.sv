@@ -1067,6 +1067,47 @@ package lxc_bench_pkg;
         wait_idle(4'hf);
         check_all();
       end
+
+      // Two jobs queued back to back while the controller takes no request,
+      // so the second one's first read follows the first one's last write
+      // request at once. Channels 0 and 1 convert 16 records from S to D and
+      // then D back to records at E. Channels 2 and 3 then run a job with a
+      // partial tile whose fold reads the lines that the first job writes:
+      // column lines of D forward, record lines of E in reverse.
+      write_format(5, make_format(permutation_map(), 16'hffff, 1'b0));
+      write_format(6, make_format(permutation_map(), 16'($urandom) & 16'h7ffe | 16'h0001, 1'b0));
+      write_format(7, make_format(pair_map(1'b1), 16'h00ff, 1'b1));
+      write_format(8, make_format(pair_map(1'b1), 16'h00ff & (16'($urandom) | 16'h0010) & 16'h00fe, 1'b1));
+      for (int round = 0; round < 2; round++) begin
+        for (int c = 0; c < 4; c++) begin
+          channels[c].quiet();
+          channels[c].latency = round == 0 ? 18 : $urandom_range(1, 6);
+          channels[c].hold = 1'b1;
+        end
+        sync_models();
+        for (int c = 0; c < 4; c++) begin
+          entry = round == 0 ? 5 : 7;
+          stride = 32'(field_lines(format_entry[entry][80], 16'd16) + $urandom_range(0, 2));
+          source = region(16);
+          destination = region(16 * stride);
+          records = region(16);
+          count = 16'($urandom_range(1, 15));
+          if (c < 2) begin
+            push(c, 1'b0, source, destination, stride, 16'd16, entry);
+            push(c, 1'b1, destination, records, stride, 16'd16, entry + c);
+          end else if (c == 2) begin
+            push(c, 1'b0, source, destination, stride, 16'd16, entry);
+            push(c, 1'b0, region(16), destination, stride, count, entry + 1);
+          end else begin
+            push(c, 1'b1, destination, records, stride, 16'd16, entry);
+            push(c, 1'b1, region(16 * stride), records, stride, count, entry + 1);
+          end
+        end
+        for (int c = 0; c < 4; c++)
+          channels[c].hold = 1'b0;
+        wait_idle(4'hf);
+        check_all();
+      end
     endtask
 
     // Lines that a job reads, for error injection
