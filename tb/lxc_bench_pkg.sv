@@ -1007,6 +1007,55 @@ package lxc_bench_pkg;
           check_all();
         end
       end
+
+      // Eight-byte fields whose final tile has 5 or 12 records, checked
+      // against the memory before the job as well as the model. Words of
+      // records k and above keep their old value, a second column line
+      // with k at most 8 is never written, and records from k on are never
+      // written in reverse.
+      write_format(14, make_format(pair_map(1'b1), 16'h00ff, 1'b1));
+      for (int reverse = 0; reverse < 2; reverse++) begin
+        bit [31:0] bases [4][3];
+        bit [15:0] counts [4];
+        sync_models();
+        for (int c = 0; c < 4; c++) begin
+          counts[c] = 16'((c % 2 == 0 ? 5 : 12) + 16 * (c / 2));
+          push_fresh(c, 1'(reverse), counts[c], 14, bases[c][0], bases[c][1], bases[c][2]);
+        end
+        wait_idle(4'hf);
+        check_all();
+        for (int c = 0; c < 4; c++)
+          check_tail(c, 1'(reverse), bases[c][1], bases[c][2], counts[c]);
+      end
+    endtask
+
+    // The lines of a job's final tile that hold records from k on
+    task automatic check_tail(int channel, bit reverse, bit [31:0] destination, bit [31:0] stride,
+                              bit [15:0] count);
+      int unsigned t;
+      int unsigned k;
+      bit [31:0] address;
+      line_t actual;
+      line_t old;
+      t = (int'(count) - 1) / 16;
+      k = int'(count) - 16 * t;
+      for (int r = int'(k); r < 16 && reverse; r++)
+        if (channels[channel].memory.line.exists(destination + 32'(16 * t + r)))
+          fail($sformatf("channel %0d wrote record line %08x beyond the job's %0d records", channel,
+                         destination + 32'(16 * t + r), count));
+      for (int f = 0; f < 8 && !reverse; f++)
+        for (int h = 0; h < 2; h++) begin
+          address = destination + 32'(f) * stride + 32'(2 * t + h);
+          if (8 * h >= k && channels[channel].memory.line.exists(address))
+            fail($sformatf("channel %0d wrote line %08x (field %0d, half %0d) with k = %0d", channel,
+                           address, f, h, k));
+          actual = channels[channel].memory.fetch(address);
+          old = before_memory[channel].fetch(address);
+          for (int j = 0; j < 8; j++)
+            if (8 * h + j >= k && actual[72*j +: 72] != old[72*j +: 72])
+              fail($sformatf("channel %0d line %08x word %0d (record %0d, k = %0d) is %018x, was %018x",
+                             channel, address, j, 16 * t + 8 * h + j, k, actual[72*j +: 72], old[72*j +: 72]));
+        end
     endtask
 
     // Poll until at most the given number of the channel's jobs are unfinished
