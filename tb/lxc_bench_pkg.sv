@@ -924,6 +924,8 @@ package lxc_bench_pkg;
       bit [31:0] source;
       bit [31:0] destination;
       bit [31:0] stride;
+      bit [31:0] columns [2];
+      bit [31:0] records [2];
       random_formats(0, 12);
       for (int c = 0; c < 4; c++) begin
         channels[c].quiet();
@@ -946,7 +948,67 @@ package lxc_bench_pkg;
       end
       wait_idle(4'hf);
       check_all();
+
+      // Two-tile jobs with a stride of 5 against addresses written out from
+      // the address rule, apart from the model: 4-byte line f*T + t and
+      // 8-byte line f*T + 2t + h, each field in one array. Channels 0 and 1
+      // convert forward, 1 across the top of the address space, and 2 and 3
+      // convert lines at the same addresses in reverse.
+      write_format(14, make_format(permutation_map(), 16'hffff, 1'b0));
+      write_format(15, make_format(pair_map(1'b1), 16'h00ff, 1'b1));
+      sync_models();
+      for (int c = 0; c < 4; c++) begin
+        channels[c].quiet();
+        channels[c].latency = $urandom_range(1, 30);
+        channels[c].log_requests = 1'b1;
+      end
+      next_region = 32'h4000_0000;
+      columns[0] = region(16 * 5);
+      columns[1] = 32'hffff_ffe0;
+      records[0] = region(32);
+      records[1] = region(32);
+      for (int c = 0; c < 4; c++) begin
+        if (c < 2)
+          push(c, 1'b0, records[c], columns[c], 32'd5, 16'd32, 14 + c);
+        else
+          push(c, 1'b1, columns[c - 2], records[c - 2], 32'd5, 16'd32, 14 + c - 2);
+      end
+      wait_idle(4'hf);
+      check_all();
+      for (int c = 0; c < 4; c++) begin
+        bit [31:0] record_lines[$];
+        bit [31:0] column_lines[$];
+        for (int r = 0; r < 32; r++)
+          record_lines.push_back(records[c % 2] + 32'(r));
+        for (int t = 0; t < 2; t++)
+          for (int f = 0; f < 16; f++)
+            if (c % 2 == 0)
+              column_lines.push_back(columns[0] + 32'(5 * f + t));
+            else if (f < 8)
+              for (int h = 0; h < 2; h++)
+                column_lines.push_back(columns[1] + 32'(5 * f + 2 * t + h));
+        if (c < 2) begin
+          compare_addresses(c, "read", channels[c].read_log, record_lines);
+          compare_addresses(c, "write", channels[c].write_log, column_lines);
+        end else begin
+          compare_addresses(c, "read", channels[c].read_log, column_lines);
+          compare_addresses(c, "write", channels[c].write_log, record_lines);
+        end
+        channels[c].log_requests = 1'b0;
+      end
     endtask
+
+    function automatic void compare_addresses(int channel, string kind, bit [31:0] actual[$], bit [31:0] expected[$]);
+      if (actual.size() != expected.size())
+        fail($sformatf("channel %0d made %0d %s requests, expected %0d", channel, actual.size(), kind,
+                       expected.size()));
+      foreach (expected[i])
+        if (i < actual.size() && actual[i] != expected[i]) begin
+          fail($sformatf("channel %0d %s request %0d to %08x, expected %08x", channel, kind, i, actual[i],
+                         expected[i]));
+          break;
+        end
+    endfunction
 
     task automatic test_partial();
       int k [5] = '{1, 5, 8, 12, 15};
