@@ -265,6 +265,10 @@ package lxc_bench_pkg;
     bit        ring_was_reset = 1'b0;
     longint    responses = 0;
     longint    forwarded = 0;
+    longint    monitor_cycle = 0;
+    longint    access_start;
+    longint    access_latency;
+    int        slot_bound = 0;       // ring cycles after which a free output slot must carry the response, 0 unchecked
 
     function automatic bit response_matches(bit [63:0] flit);
       return access_open && !access_done && flit[51:50] == 2'd2 && flit[55:52] == 4'd1 &&
@@ -277,6 +281,7 @@ package lxc_bench_pkg;
       bit quiet;
       forever begin
         @(posedge vif.ring_clk);
+        monitor_cycle++;
 
         if (!vif.ring_rst_n) begin
           ring_low_edges++;
@@ -319,9 +324,12 @@ package lxc_bench_pkg;
               access_done = 1'b1;
               access_data = vif.ring_out_data[31:0];
               access_error = vif.ring_out_data[49];
+              access_latency = monitor_cycle - access_start;
               responses++;
             end
-          end
+          end else if (slot_bound > 0 && access_open && !access_done && monitor_cycle - access_start > slot_bound)
+            fail($sformatf("free ring slot %0d cycles after the request of %04x left without its response",
+                           monitor_cycle - access_start, access_address));
         end
 
         // Inputs
@@ -359,6 +367,7 @@ package lxc_bench_pkg;
       access_done = 1'b0;
       access_lost = 1'b0;
       access_open = 1'b1;
+      access_start = monitor_cycle;
       ring_send(write, address, data, access_tag);
       waited = 0;
       while (!access_done && !access_lost && waited < 2000) begin
@@ -1562,7 +1571,19 @@ package lxc_bench_pkg;
       for (int i = 0; i < 4; i++)
         reg_expect(FMT_DATA_ADDR + 16'(4 * i), format_entry[37][32*i +: 32]);
 
-      // Flits for other nodes pass while accesses wait for free slots
+      // Flits for other nodes pass while accesses wait for free slots. A
+      // response must leave in the first free slot once it can be ready,
+      // that is after the latency of the same accesses on an empty ring.
+      // The last access waits behind 30 full slots.
+      for (int i = 0; i < 3; i++) begin
+        reg_expect(ID_ADDR, ID_VALUE);
+        if (access_latency > slot_bound)
+          slot_bound = int'(access_latency);
+        reg_expect(FMT_CMD_ADDR, 32'h100 | 32'(entry_map[37]));
+        if (access_latency > slot_bound)
+          slot_bound = int'(access_latency);
+      end
+      $display("ring: responses return %0d ring cycles after the request on an empty ring", slot_bound);
       foreign_rate = 60;
       for (int i = 0; i < 12; i++)
         reg_expect(ID_ADDR, ID_VALUE);
@@ -1574,21 +1595,48 @@ package lxc_bench_pkg;
           foreign_rate = 0;
         end
       join
+      if (access_latency <= 30)
+        fail($sformatf("response came %0d ring cycles after its request through 30 full slots", access_latency));
+      slot_bound = 0;
       if (forwarded < 20)
         fail($sformatf("only %0d flits forwarded", forwarded));
 
-      // A second request while one is outstanding is dropped
-      fork
-        ring_access(1'b1, IRQ_ENABLE_ADDR, 32'h3c, read_data, error, answered);
-        begin
-          #0.01;
-          ring_send(1'b1, IRQ_ENABLE_ADDR, 32'h5a, 8'hee);
+      // A request sent while one is outstanding, 1 to 4 ring cycles behind
+      // it, is discarded without a response. The first one takes effect
+      // with its own tag, address and data, and gets the only response.
+      reg_write(FMT_DATA_ADDR, 32'h0);
+      for (int gap = 1; gap <= 4; gap++)
+        for (int kind = 0; kind < 3; kind++) begin
+          longint counted;
+          bit [31:0] first_value;
+          bit [31:0] second_value;
+          bit [15:0] first_address;
+          bit [15:0] second_address;
+          first_value = 32'($urandom_range(1, 255));
+          second_value = ~first_value;
+          first_address = kind == 2 ? ID_ADDR : IRQ_ENABLE_ADDR;
+          second_address = kind == 1 ? FMT_DATA_ADDR : IRQ_ENABLE_ADDR;
+          counted = responses;
+          fork
+            ring_access(kind != 2, first_address, first_value, read_data, error, answered);
+            begin
+              #0.01;
+              repeat (gap - 1)
+                ring_queue.push_back('{1'b0, 64'h0});
+              ring_send(1'b1, second_address, second_value, access_tag ^ 8'h80);
+            end
+          join
+          ring_wait(40);
+          if (!answered || error || read_data != (kind == 2 ? ID_VALUE : 32'h0))
+            fail($sformatf("first of two requests %0d cycles apart answered %0b, error %0b, data %08x", gap,
+                           answered, error, read_data));
+          if (responses != counted + 1)
+            fail($sformatf("%0d responses to two requests %0d cycles apart", responses - counted, gap));
+          if (kind != 2)
+            irq_enable = first_value[7:0];
+          reg_expect(IRQ_ENABLE_ADDR, 32'(irq_enable));
+          reg_expect(FMT_DATA_ADDR, 32'h0);
         end
-      join
-      ring_wait(60);
-      reg_expect(IRQ_ENABLE_ADDR, 32'h3c, 32'hff);
-      irq_enable = 8'h3c;
-      access_tag = 8'hf0;
 
       // Refused pushes: entry not valid, no records, a bad lane pair
       sync_models();
