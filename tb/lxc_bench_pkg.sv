@@ -1693,6 +1693,21 @@ package lxc_bench_pkg;
       push_fresh(channel, 1'b0, 16'd33, 70, source, destination, stride);
       wait_idle(4'hf);
       check_all();
+
+      // The same while the first job runs. Channel 0 converts 2048 records,
+      // job B of entry 5 waits behind it, and entry 5 is rewritten for job C
+      // while STATUS still shows B queued and the first job short of its
+      // last tile.
+      sync_models();
+      write_format(5, make_format(permutation_map(), 16'hffff, 1'b0));
+      push_fresh(0, 1'b0, 16'd2048, 37, source, destination, stride);
+      push_fresh(0, 1'b1, 16'd40, 5, source, destination, stride);
+      write_format(5, make_format(random_map(), 16'h0ff0, 1'b0));
+      reg_expect(channel_register(0, STATUS_OFFSET), 32'h6, 32'h7);
+      wait_unfinished(0, 1);
+      push_fresh(0, 1'b0, 16'd40, 5, source, destination, stride);
+      wait_idle(4'hf);
+      check_all();
     endtask
 
     // A reset in the middle of jobs leaves each line old or new
