@@ -147,7 +147,8 @@ yet, the row says so.
      - serious
      - Each field is a contiguous array at ``base + f*T``, with the stride
        ``T`` in the job.
-     - Every data run, against the model's addresses
+     - Every data run, against the model's addresses, and ``formats``,
+       against addresses written out from the rule
    * - 20
      - A second ring request while one is outstanding is lost or corrupts the
        held request.

@@ -17,9 +17,15 @@ Checks
 * The channel protocol: ``ch_rd_ready`` and ``ch_wr_valid`` never high
   together, request and write data held until taken, write data never ahead
   of its request, every line of a burst requested before the burst starts, no
-  transfer while in reset, and the expected request addresses in order.
+  transfer while in reset, and the expected request addresses in order. At
+  the end of a phase no read line may wait at a controller and no taken write
+  request may lack its data.
 * Registers: counters, ``STATUS``, ``IRQ_STATUS`` and ``ring_out_irq``, and
   the error bit of every ring response.
+* The ring: every flit for another node forwarded on time, no response
+  without an access, and in the ``ring`` run no free output slot left empty
+  once a response is due, where due means after the latency that the same
+  accesses show on an empty ring.
 * A watchdog fails any run that stops making progress.
 
 Runs
@@ -38,11 +44,17 @@ Runs
    * - ``formats``
      - Random lane maps and field masks in both directions and widths,
        random latencies and stalls, refused formats with no present field.
+       Two-tile jobs with a stride of 5 whose request addresses are also
+       compared with lists written out from the address rule.
    * - ``partial``
      - Partial final tiles with ``k`` = 1, 5, 8, 12 and 15, non-identity maps,
-       both widths and directions.
+       both widths and directions. The 8-byte tiles with ``k`` = 5 and 12 are
+       also compared with the memory before the job: old words from ``k`` on,
+       and no write of a line or record that holds no record below ``k``.
    * - ``ordering``
      - Chained jobs on one channel, each reading what the one before wrote.
+       Pairs of jobs queued back to back behind a held controller, the second
+       reading the first one's output directly or through a fold.
    * - ``ecc``
      - Single and double errors on new lines and on the old lines that folds
        read, then every one of the 256 syndromes on every ECC word.
@@ -51,10 +63,15 @@ Runs
        poison copies.
    * - ``backpressure``
      - Controllers with few request places and long or toggling ready stalls.
+       Streams of full tiles with a read latency of 18, or with
+       ``ch_wr_ready`` low for 5 cycles in the second tile of each burst, in
+       which every controller must take write data while it holds read data.
    * - ``ring``
-     - Register traffic, refused pushes, a format rewritten after a push,
-       unmapped addresses, a second request discarded while one is
-       outstanding.
+     - Register traffic, refused pushes, unmapped addresses, responses
+       behind full ring slots, and a second request 1 to 4 ring cycles behind
+       an outstanding one, which must leave no trace. A format entry
+       rewritten while a job of it waits in the queue, behind a held job and
+       behind a running one.
    * - ``core_reset``
      - Core reset in mid-traffic and in each cycle of ring reads and writes,
        at the minimum length.
@@ -119,13 +136,13 @@ lock,design,bench,coverage,mutants``.
    * - Item
      - Result
    * - bench
-     - 12 runs pass, about 20 s in all
+     - 12 runs pass, about 22 s in all with the build (7 s of simulation)
    * - ``lines_per_cycle``
      - 0.953 (limit at least 0.92)
    * - ``turnaround_cycles``
      - 10 (limit at most 11)
    * - coverage
-     - passes, 99.8% of lines and 99.7% of branches
+     - passes, 99.8% of lines and 99.4% of branches
    * - mutants, top configuration
      - 28 of 30 caught (one more proved equivalent), 19 of 20 in control logic
    * - mutants, slice configuration
@@ -173,8 +190,9 @@ Open points
   output open, as it already was for the first edges of every later reset,
   and the gate-level runs pass (24 of 24). The Interface's Resets section
   states when the node is in reset.
-* The response slot rule of the ring node (the first free cycle) is not
-  checked by the testbench.
+* The ring node's response slot is checked against the latency that the
+  same accesses show on an empty ring, so a fixed delay before a response
+  is ready goes unseen. The Interface gives no such latency.
 * The scan shift passes on the slice's routed database (8 chains) and on the
   top's routed database (its own 5 chains, run ``top_signoff_grid``), in zero
   delay. The top's chains 0 to 31, from its

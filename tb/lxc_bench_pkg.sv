@@ -1179,7 +1179,7 @@ package lxc_bench_pkg;
           target = region(16 * stride);
           for (int r = 0; r < count; r += 5)
             inject(c, source + 32'(r), $urandom_range(0, 7), $urandom_range(1, 3));
-            push(c, 1'b0, source, destination, stride, count, entry);
+          push(c, 1'b0, source, destination, stride, count, entry);
           push(c, 1'b1, destination, records, stride, count, entry);
           wait_unfinished(c, 1);
           push(c, 1'b0, records, target, stride, count, entry);
