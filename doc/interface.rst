@@ -336,6 +336,10 @@ The management block keeps at most one access to this node outstanding: it
 sends the next request only after the response to the previous one has
 returned, or after a ring reset and its quiet time. A request to this node
 that arrives while an access is outstanding is discarded without a response.
+A request is outstanding until the edge at which its response appears on
+``ring_out``, so a request sampled at that edge or later is taken. A response
+waits for a free slot for as long as flits to forward fill the ring, and is
+never dropped. The slot of a discarded request is free.
 
 An access is answered with the error bit set when its address is not in the
 register map, when a job push is refused, or when the core is in reset.
