@@ -80,7 +80,7 @@ $(foreach block,lxc_slice lxc,$(eval $(call block_stages,$(block))))
 # overflows or misses setup by more than 20 ps.
 define routed_stages
 $(BUILD)/$(1)/cts.sig: $(BUILD)/$(1)/place.sig FORCE
-	flow/signature.sh $$@ $$< flow/cts.tcl flow/corners.tcl $(wildcard flow/$(1)/tree.tcl)
+	flow/signature.sh $$@ $$< flow/cts.tcl flow/corners.tcl $(wildcard flow/$(1)/tree.tcl flow/$(1)/cts_steps.tcl)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.sig $(BUILD)/$(1)/3_place.odb
 	BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/cts.log flow/cts.tcl

@@ -136,6 +136,15 @@ if {![info exists clock_tree_script]} {
     }
 }
 
+# LEVEL STEPS
+# A level may define before_timing_repair, run on the built tree ahead of its repairs.
+if {[file exists flow/$block/cts_steps.tcl]} {
+    source flow/$block/cts_steps.tcl
+}
+if {[llength [info procs before_timing_repair]]} {
+    before_timing_repair
+}
+
 # TIMING REPAIR
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 10
