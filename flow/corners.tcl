@@ -54,7 +54,12 @@ proc repair_hold {} {
 # SCAN INPUT HOLD
 # The functional constraints leave the scan inputs untimed, but in shift they reach the first
 # flop of each chain straight from the port, 46 ps short of hold at SS. Their hold is repaired
-# here with setup left out, since the shift clock gives that path 10 ns.
+# here with setup left out, since the shift clock gives that path 10 ns. Sign-off times them from
+# the shift mode's own reference register, which can differ from the functional one by several ps
+# (scan_in[1] missed hold at FF by 0.9 ps after a 5 ps repair), so each chain head still under
+# 10 ps more than the margin gets a delay cell of its own. A larger margin for the whole repair
+# also put 176 cells into the crowded ingress corner. A chain that enters a hardened block is that
+# block's own to repair.
 proc repair_scan_input_hold {} {
     global hold_margin_ps
     set scan_inputs [get_ports -quiet {scan_in[*]}]
@@ -62,6 +67,36 @@ proc repair_scan_input_hold {} {
     unset_path_exceptions -from $scan_inputs
     set_false_path -setup -from $scan_inputs
     repair_timing -hold -hold_margin $hold_margin_ps
+
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set added 0
+    foreach port $scan_inputs {
+        set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+        set head ""
+        while {$head eq ""} {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { lappend loads $iterm }
+            }
+            if {[llength $loads] != 1} break
+            set inst [[lindex $loads 0] getInst]
+            if {[[$inst getMaster] isBlock]} break
+            if {[[$inst getMaster] isSequential]} {
+                set head [lindex $loads 0]
+            } else {
+                set net [[$inst getFirstOutput] getNet]
+            }
+        }
+        if {$head eq ""} continue
+        set pin [get_pins [$inst getName]/[[$head getMTerm] getName]]
+        if {[get_property $pin slack_min] >= $hold_margin_ps + 10} continue
+        lassign [$inst getLocation] x y
+        insert_buffer -load_pins $pin -buffer_cell HB2xp67_ASAP7_75t_R \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name scan_head_delay -net_name scan_head_delay_net
+        incr added
+    }
+    puts "scan input hold: $added chain heads given a delay cell"
     unset_path_exceptions -from $scan_inputs
     set_false_path -from $scan_inputs
 }
