@@ -41,13 +41,14 @@ proc clock_buffer {name master x y net} {
 }
 
 # Repeaters along an L-shaped path, first along x and then along y, with no segment longer than
-# clock_segment_um. The last one stands at the far end, unless the path ends at a buffer already.
-proc clock_leg {net name from to {last 1}} {
+# segment_um. The last one stands at the far end, unless the path ends at a buffer already.
+proc clock_leg {net name from to {last 1} {segment_um 0}} {
     lassign $from x0 y0
     lassign $to x1 y1
+    if {$segment_um == 0} { set segment_um $::clock_segment_um }
     set run_x [expr {abs($x1 - $x0)}]
     set length [expr {$run_x + abs($y1 - $y0)}]
-    set count [expr {max(1, int(ceil($length / $::clock_segment_um)))}]
+    set count [expr {max(1, int(ceil($length / $segment_um)))}]
     for {set index 1} {$index <= $count - 1 + $last} {incr index} {
         set distance [expr {$length * $index / $count}]
         if {$distance <= $run_x} {
@@ -148,6 +149,10 @@ set split_net [clock_leg $net clkbuf_trunk [list [expr {$pin_x + $clock_leaf_off
 # H-TREE
 # Each half of the row gets a branch to the middle of its two slices, and each slice a leaf buffer
 # beside its clock pin. The slices stand evenly spaced, so all four legs have the same length.
+# The two legs of a half share their first net, and the strip's M6 tracks are mostly taken, so
+# the router put 54 um of one such 138 um net on M4 and its far end saw 51 ps at SS. The legs
+# get repeaters at half the trunk spacing.
+set clock_leg_um [expr {$clock_segment_um / 2.0}]
 set leaf_buffers {}
 foreach half {west east} pair [list [lrange $slice_pins 0 1] [lrange $slice_pins 2 3]] {
     set middle_x [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2}]
@@ -155,7 +160,7 @@ foreach half {west east} pair [list [lrange $slice_pins 0 1] [lrange $slice_pins
     foreach slice $pair {
         lassign $slice slice_x iterm
         set name [[$iterm getInst] getName]
-        set leaf_net [clock_leg $branch_net clkbuf_h_$name [list $middle_x $trunk_y] [list $slice_x $leaf_y]]
+        set leaf_net [clock_leg $branch_net clkbuf_h_$name [list $middle_x $trunk_y] [list $slice_x $leaf_y] 1 $clock_leg_um]
         $iterm connect $leaf_net
         lappend leaf_buffers [[$leaf_net getFirstOutput] getInst]
     }

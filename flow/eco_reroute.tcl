@@ -1,0 +1,60 @@
+source flow/corners.tcl
+
+# DATABASE
+# The ECO's detailed route can stall with markers left in a crowded area (161 in the strip under the
+# notch at the top, unchanged over twelve rounds). The nets that carry them lose their wires and are
+# routed again from fresh guides, while every other wire stays.
+set markers [count_markers $out_dir/eco_drc.rpt]
+if {$markers == 0} {
+    puts "eco_reroute: no markers left"
+    exit
+}
+read_db $out_dir/6_final.odb
+set ::clock_tree_built 1
+read_sdc constraints/$block.func.sdc
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+source flow/$block/clock.tcl
+set signal_range [join $signal_layers -]
+set_routing_layers -signal $signal_range -clock [join $trunk_layers -]
+set_global_routing_layer_adjustment $signal_range [expr {[info exists route_adjustment] ? $route_adjustment : 0.25}]
+if {[info exists route_layer_adjustments]} {
+    foreach {layer adjustment} $route_layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+}
+set chip [ord::get_db_block]
+remove_fillers
+
+# ROUNDS
+set report $out_dir/eco_drc.rpt
+foreach round {1 2 3} {
+    set marked {}
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            if {$name ni $marked && $name ni {VDD VSS}} { lappend marked $name }
+        }
+    }
+    close $file
+    global_route -start_incremental
+    foreach name $marked {
+        set net [$chip findNet $name]
+        if {$net eq "NULL"} { set net [$chip findNet [string map {\\ {}} $name]] }
+        if {$net eq "NULL"} { error "eco_reroute: the route report names $name, which the database lacks" }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -allow_congestion
+    set report $out_dir/eco_reroute_drc_$round.rpt
+    detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1
+    set markers [count_markers $report]
+    puts "eco_reroute: round $round, [llength $marked] nets routed again, $markers markers left"
+    if {$markers == 0} break
+}
+file copy -force $report $out_dir/eco_drc.rpt
+
+# FINAL VIEWS
+fill_and_extract 6_final
+write_figures $out_dir/eco_report.txt [list drc $markers]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out_dir/eco_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out_dir/eco_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/eco_electrical.txt
