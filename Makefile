@@ -92,9 +92,10 @@ $(BUILD)/$(1)/5_routed.odb $(BUILD)/$(1)/5_routed.spef &: $(BUILD)/$(1)/route.si
 	BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/route.log flow/route.tcl
 
 # The last slew and hold misses are repaired on the routed database, and the ECO writes the final views.
-# Nets that its router leaves marked are routed again from fresh guides.
+# Nets that its router leaves marked are routed again from fresh guides, and delay cells at the
+# input ports become plain buffers where hold allows.
 $(BUILD)/$(1)/eco.sig: $(BUILD)/$(1)/route.sig FORCE
-	flow/signature.sh $$@ $$< flow/eco.tcl flow/eco_reroute.tcl
+	flow/signature.sh $$@ $$< flow/eco.tcl flow/eco_reroute.tcl flow/eco_hold_cells.tcl
 
 # A level named in NO_ECO takes its routed views as the final ones, for a route whose ECO does not converge.
 ifneq ($(filter $(1),$(NO_ECO)),)
@@ -104,6 +105,7 @@ else
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def &: $(BUILD)/$(1)/eco.sig $(BUILD)/$(1)/5_routed.odb
 	BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/eco.log flow/eco.tcl
 	BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/eco_reroute.log flow/eco_reroute.tcl
+	BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/eco_hold_cells.log flow/eco_hold_cells.tcl
 endif
 
 # The klayout technology finds its LEFs from the DEF's folder, so it is written there at run time.
