@@ -192,9 +192,13 @@ yet, the row says so.
        buffers, and 235 pins break the 60 ps limit at SS. Buffering them on
        the routed slice left the detailed router at 1,890 markers.
      - serious
-     - Open. The repair has to come before detailed routing without flooding
-       the ingress corner, or the hold cells have to sit beside their loads.
-     - ``slice_signoff_regrid``
+     - The ingress tree net is split before hold repair, which makes the
+       first registers earlier, and one HB3xp67 goes beside each first
+       register, with an HB2xp67 after it where hold is still short. Hold
+       repair then adds the rest. The corner's chain cells fell from about
+       1,700 to 666, and the SS misses from 212 to 46 pins.
+     - ``slice_signoff_regrid``, ``slice_signoff_r4``; the 46 pins stay
+       open
    * - 26
      - The top's M8 and M9 mesh of 1.6 um straps every 40 um drops 6% at the
        top's own cells between the slices, which draw about 7 W/mm2 through
@@ -219,3 +223,28 @@ yet, the row says so.
        other cell as well left the detailed router far from closing.
      - ``top_route_strip15``; the placement check passes in
        ``top_signoff_grid``
+   * - 29
+     - Sign-off times the scan inputs against the shift mode's own reference
+       register, and the flow against the functional one. After a 5 ps
+       repair in the flow, ``scan_in[1]`` missed hold at FF by 0.9 ps.
+     - serious
+     - Each chain head that the flow sees under 15 ps gets a delay cell of
+       its own. A 15 ps margin for the whole hold repair put 176 cells into
+       the ingress corner, and global routing then stopped (GRT-0232).
+     - ``slice_signoff_r4``, ``slice_signoff_r5``
+   * - 30
+     - The slice's level-3 tree nets feed the level-5 buffers and the macro
+       branch buffers over the pin channels, and their loads saw up to 57 ps
+       after routing (68.8 ps in the placement estimate).
+     - serious
+     - Every tree net whose loads are all tree buffers, not only leaf
+       buffers, is split when its estimate passes 36 ps.
+     - ``slice_signoff_r4``
+   * - 31
+     - The two legs of each half of the top's H-tree shared one 138 um net,
+       the strip's M6 tracks were mostly taken, and the router put 54 um of
+       it on M4. Its far end saw 51 ps at SS, and the trunk share came to
+       94.99% against 95%.
+     - serious
+     - The legs get repeaters at half the trunk spacing.
+     - ``top_signoff_r5``

@@ -47,3 +47,16 @@ slice_signoff_r3,sign-off (SIGNOFF OPEN),8.9,0.0,2.6,0,0,7276
 top_signoff_grid,global route,44.8,0.0,5.0,0,,3315
 top_signoff_grid,detailed route,65.4,0.0,-7.9,0,0,3315
 top_signoff_grid (ECO),detailed route,18.9,0.0,5.0,,0,3379
+slice_signoff_r4,clock tree,-63.2,-25099.1,3.6,,,7177
+slice_signoff_r4,global route,5.3,0.0,5.0,0,,7199
+slice_signoff_r4,detailed route,8.1,0.0,2.5,0,0,7199
+slice_signoff_r4,sign-off (SIGNOFF FAIL),17.8,0.0,-0.9,0,0,7199
+slice_signoff_r4 (scan hold margin 15),global route (failed),,,,,,
+slice_signoff_r4 (tree margin 30),clock tree,-17.7,-2760.2,3.9,,,7180
+slice_signoff_r4 (tree margin 30),global route (failed),,,,,,
+top_trial_r4,global route,19.8,0.0,15.0,0,,3467
+top_trial_r4,detailed route,24.5,0.0,7.9,0,0,3467
+top_trial_r4 (ECO),detailed route,-10.2,-19.0,6.7,,0,3542
+slice_signoff_r5,global route,5.3,0.0,5.0,0,,7199
+slice_signoff_r5,detailed route,6.8,0.0,1.5,0,0,7200
+slice_signoff_r5,sign-off (SIGNOFF FAIL on stale pending rows),16.3,0.0,0.1,0,0,7200
