@@ -60,3 +60,11 @@ top_trial_r4 (ECO),detailed route,-10.2,-19.0,6.7,,0,3542
 slice_signoff_r5,global route,5.3,0.0,5.0,0,,7199
 slice_signoff_r5,detailed route,6.8,0.0,1.5,0,0,7200
 slice_signoff_r5,sign-off (SIGNOFF FAIL on stale pending rows),16.3,0.0,0.1,0,0,7200
+top_signoff_r5,clock tree,64.7,0.0,3.0,,,3348
+top_signoff_r5,global route,19.8,0.0,4.8,0,,3399
+top_signoff_r5,detailed route,22.0,0.0,-2.6,0,0,3399
+top_signoff_r5 (ECO),detailed route (stalled),24.3,0.0,4.7,,161,3445
+top_signoff_r5 (ECO reroute),detailed route,23.9,0.0,5.0,,0,3445
+top_signoff_r5 (ECO hold cells),detailed route,23.9,0.0,4.1,,0,3445
+top_signoff_r5,sign-off (SIGNOFF FAIL on the slice's stale run),23.9,0.0,3.6,0,0,3445
+slice_signoff_r5,sign-off (SIGNOFF OPEN),16.3,0.0,0.1,0,0,7200

@@ -1,30 +1,30 @@
 name,figure,value
 lxc,bench_lines_per_cycle,0.953
 lxc,bench_turnaround_cycles,10
-lxc,cell_area_um2,3379
+lxc,cell_area_um2,3444.87
 lxc,core_area_um2,185181
 lxc,die_area_um2,187083
 lxc,excepted_endpoints,422
 lxc,exceptions,10
-lxc,hold_slack_ns,0.00497
+lxc,hold_slack_ns,0.003605
 lxc,max_delays_ns,1
 lxc,period_ns,1
-lxc,power_mw,512.296
-lxc,setup_slack_ns,0.018944
+lxc,power_mw,512.325
+lxc,setup_slack_ns,0.023879
 lxc,synth_cells,12131
 lxc,timed_endpoints,23488
-lxc,wire_length_um,303392
+lxc,wire_length_um,297660
 lxc_slice,bench_lines_per_cycle,0.953
 lxc_slice,bench_turnaround_cycles,10
-lxc_slice,cell_area_um2,7276.32
+lxc_slice,cell_area_um2,7199.57
 lxc_slice,core_area_um2,16917.5
 lxc_slice,die_area_um2,17490.4
 lxc_slice,excepted_endpoints,16
 lxc_slice,exceptions,4
-lxc_slice,hold_slack_ns,0.002558
+lxc_slice,hold_slack_ns,7.8e-05
 lxc_slice,period_ns,1
-lxc_slice,power_mw,123.999
-lxc_slice,setup_slack_ns,0.008937
+lxc_slice,power_mw,123.985
+lxc_slice,setup_slack_ns,0.016318
 lxc_slice,synth_cells,36235
 lxc_slice,timed_endpoints,28104
-lxc_slice,wire_length_um,416624
+lxc_slice,wire_length_um,407504

@@ -33,6 +33,11 @@ brought to these figures, the electrical group alone reads OPEN
 
     SIGNOFF PARTIAL lxc_slice (not signed off): 0 passed; open: electrical
 
+The whole run was then repeated with the same command, so that the top's
+``levels`` item finds a current report (14 minutes)::
+
+    SIGNOFF OPEN lxc_slice (not signed off): 27 passed; open: electrical
+
 The worst pins are now on the ``ch_wr_ready`` enable tree in the south-east
 corner: ``net52038``, one BUFx24 driving 49 OA21 and NAND2 inputs, 45 fF in
 all, which came out of routing at 69 ps at SS and 66 ps at FF. In
