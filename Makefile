@@ -78,6 +78,16 @@ $(foreach block,lxc_slice lxc,$(eval $(call block_stages,$(block))))
 # CLOCK TREE AND ROUTING
 # Both levels go on to the tree, routing, an ECO and GDS. Routing stops after global route when it
 # overflows or misses setup by more than 20 ps.
+# The last slew and hold misses are repaired on the routed database, and the ECO writes the final views.
+# At the top, a repair round comes first: nets that its router leaves marked are routed again from
+# fresh guides, and delay cells at the input ports become plain buffers where hold allows. The
+# slice's own round added buffers across its crowded bands until the router gave up (DRT-1231 on
+# untouched nets), so the slice takes its routed views and only the last step. That step, at both
+# levels, repairs the drivers of the nets left near the slew limits, most of them by their SLVT twins.
+# Router markers that a step leaves are routed again from fresh guides.
+eco_steps_lxc := eco eco_reroute eco_hold_cells eco_slew eco_reroute
+eco_steps_lxc_slice := eco_slew eco_reroute
+
 define routed_stages
 $(BUILD)/$(1)/cts.sig: $(BUILD)/$(1)/place.sig FORCE
 	flow/signature.sh $$@ $$< flow/cts.tcl flow/corners.tcl $(wildcard flow/$(1)/tree.tcl flow/$(1)/cts_steps.tcl)
@@ -91,11 +101,9 @@ $(BUILD)/$(1)/route.sig: $(BUILD)/$(1)/cts.sig FORCE
 $(BUILD)/$(1)/5_routed.odb $(BUILD)/$(1)/5_routed.spef &: $(BUILD)/$(1)/route.sig $(BUILD)/$(1)/4_cts.odb
 	BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/route.log flow/route.tcl
 
-# The last slew and hold misses are repaired on the routed database, and the ECO writes the final views.
-# Nets that its router leaves marked are routed again from fresh guides, and delay cells at the
-# input ports become plain buffers where hold allows.
+# The ECO's steps are listed above the stages.
 $(BUILD)/$(1)/eco.sig: $(BUILD)/$(1)/route.sig FORCE
-	flow/signature.sh $$@ $$< flow/eco.tcl flow/eco_reroute.tcl flow/eco_hold_cells.tcl
+	flow/signature.sh $$@ $$< flow/eco_route.tcl $(foreach step,$(sort $(eco_steps_$(1))),flow/$(step).tcl)
 
 # A level named in NO_ECO takes its routed views as the final ones, for a route whose ECO does not converge.
 ifneq ($(filter $(1),$(NO_ECO)),)
@@ -103,9 +111,8 @@ $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def &: $(BUILD)/$(1)/5_routed.od
 	for view in odb def v spef; do cp $(BUILD)/$(1)/5_routed.$$$$view $(BUILD)/$(1)/6_final.$$$$view; done
 else
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def &: $(BUILD)/$(1)/eco.sig $(BUILD)/$(1)/5_routed.odb
-	BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/eco.log flow/eco.tcl
-	BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/eco_reroute.log flow/eco_reroute.tcl
-	BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/eco_hold_cells.log flow/eco_hold_cells.tcl
+	$(if $(filter eco,$(eco_steps_$(1))),,for view in odb def v spef; do cp $(BUILD)/$(1)/5_routed.$$$$view $(BUILD)/$(1)/6_final.$$$$view; done)
+	$(foreach step,$(eco_steps_$(1)),BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/$(step).log flow/$(step).tcl &&) true
 endif
 
 # The klayout technology finds its LEFs from the DEF's folder, so it is written there at run time.

@@ -248,3 +248,29 @@ yet, the row says so.
      - serious
      - The legs get repeaters at half the trunk spacing.
      - ``top_signoff_r5``
+   * - 32
+     - The route stage repairs slew on estimated wires, and the routed
+       slews came out higher: in the slice 77 pins over 60 ps at SS on five
+       nets (69 ps on the ``ch_wr_ready`` enable net, one BUFx24 into 49
+       gates) and four leaf buffer inputs over 40 ps on one tree net; at
+       the top, 15 pins on six BUFx2 repeaters in the strip under the notch.
+       The slice's own repair round on the routed database added buffers
+       across its crowded bands until the router stopped.
+     - serious
+     - A last ECO step at both levels takes each net near the limits and
+       repairs its driver on the extracted wires: the same cell in SLVT
+       first, which keeps its outline and wires, then a larger buffer, and
+       for a buffer that misses at every size a copy of itself that takes
+       the far half of the loads. Resized and new cells alone move, with a
+       free site either side; the step and the reroute of router markers
+       run twice, since rerouted nets can come out longer.
+     - ``slice_signoff_r6``, ``top_signoff_r6``
+   * - 33
+     - The ECO's detailed route stops with DRT-1231 (a pin without access
+       point) on a register that no edit touched, in the slice 80 um from
+       every change, also after the register's own nets lost their wires.
+     - minor
+     - Each further attempt frees a wider patch around the register named
+       (its neighbours' signal nets, then those within 1.5 um and 3 um). One
+       patch of 19 nets served in the slice.
+     - ``slice_signoff_r6``

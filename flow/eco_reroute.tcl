@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/eco_route.tcl
 
 # DATABASE
 # The ECO's detailed route can stall with markers left in a crowded area (161 in the strip under the
@@ -45,8 +46,7 @@ foreach round {1 2 3} {
     }
     global_route -end_incremental -allow_congestion
     set report $out_dir/eco_reroute_drc_$round.rpt
-    detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1
-    set markers [count_markers $report]
+    set markers [route_eco eco_reroute $report]
     puts "eco_reroute: round $round, [llength $marked] nets routed again, $markers markers left"
     if {$markers == 0} break
 }
