@@ -228,8 +228,9 @@ early-lxc: $(BUILD)/lxc/1_synth.v
 
 # FULL SIGN-OFF
 # Every level is rebuilt to its hand-off views and judged by the command, then by the project's own
-# scripts. Each step runs even when one before it failed, and the target fails unless the command
-# passes outright at both levels and every own script passes.
+# scripts. Each step runs even when one before it failed, every own script runs even when another
+# failed (-k), and the target fails unless the command passes outright at both levels and every own
+# script passes.
 SIGNOFF_STEPS := signoff-lxc_slice signoff-lxc own-checks "scan-shift-lxc_slice SCAN_STAGE=6_final" \
 	"scan-shift-lxc SCAN_STAGE=6_final" fourstate
 .PHONY: signoff signoff-lxc_slice signoff-lxc
@@ -240,7 +241,7 @@ signoff-lxc_slice signoff-lxc: signoff-%: handoff-%
 
 signoff:
 	failed=""; \
-	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; done; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) -k --no-print-directory $$step || failed="$$failed $${step%% *}"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # CONTINUOUS INTEGRATION

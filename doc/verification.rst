@@ -193,7 +193,7 @@ Open points
 * The ring node's response slot is checked against the latency that the
   same accesses show on an empty ring, so a fixed delay before a response
   is ready goes unseen. The Interface gives no such latency.
-* The scan shift passes on the slice's final database (8 chains, run
-  ``slice_signoff_r5``) and on the top's (its own 5 chains, run
-  ``top_signoff_r5``), in zero delay. The top's chains 0 to 31, from its
+* The scan shift passes on the slice's final database (8 chains, runs
+  ``slice_signoff_r5`` and ``slice_signoff_r6``) and on the top's (its own
+  5 chains, runs ``top_signoff_r5`` and ``top_signoff_r6``), in zero delay. The top's chains 0 to 31, from its
   pins through the spines to the slices, are not simulated.

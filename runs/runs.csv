@@ -68,3 +68,11 @@ top_signoff_r5 (ECO reroute),detailed route,23.9,0.0,5.0,,0,3445
 top_signoff_r5 (ECO hold cells),detailed route,23.9,0.0,4.1,,0,3445
 top_signoff_r5,sign-off (SIGNOFF FAIL on the slice's stale run),23.9,0.0,3.6,0,0,3445
 slice_signoff_r5,sign-off (SIGNOFF OPEN),16.3,0.0,0.1,0,0,7200
+slice_signoff_r6 (ECO slew step),detailed route,14.0,0.0,1.4,,47,7200
+slice_signoff_r6 (ECO reroute),detailed route,17.7,0.0,0.4,,0,7200
+slice_signoff_r6,sign-off (SIGNOFF FAIL on stale pending rows),16.5,0.0,0.2,0,0,7200
+slice_signoff_r6,sign-off (SIGNOFF PASS),16.5,0.0,0.2,0,0,7200
+top_signoff_r6 (ECO slew step),detailed route,23.9,0.0,4.1,,0,3445
+make_signoff_clean (top),sign-off (SIGNOFF FAIL: setup -17.5 ps at SS and 12 slew pins),-17.5,-41.5,4.3,0,0,3419
+make_signoff_clean (slice),sign-off (SIGNOFF OPEN; figures as slice_signoff_r5),16.3,0.0,0.1,0,0,7200
+top_signoff_r6,sign-off (SIGNOFF OPEN on the two tool rows),23.9,0.0,3.6,0,0,3445

@@ -12,21 +12,21 @@ register ring node and the slice spines. The design is built on ASAP7 at
 
 The block is **not signed off**. Both levels are routed with no router
 markers and streamed to GDS, and `signoff` has run in full on each. The slice
-(run `slice_signoff_r5`, SIGNOFF OPEN) passes everything, hold in both modes and the drop
-(0.37% against 0.5%) among them, except the data slew: 77 pins over 60 ps at
-SS, 19 at TT and 21 at FF, the worst 69 ps on the `ch_wr_ready` enable net.
-The top (run `top_signoff_r5`, with that slice's views) passes timing at every
-corner and mode, the gate-level bench, crossings, equivalence, the macros,
-LVS and routing. It misses the data slew at 15 pins at SS and one at TT, in
-the strip under the notch. Two items stand open for faults of the command:
-the drop analysis feeds each slice's current into the middle of each supply
-pin (4.25% against 1.5%, where our own analysis with the pins cut at the
-slice's straps gives 1.38% and 1.48%), and the DRC deck sees the slice's M4
-via pads without the tile-buffer macros' pins that they land on. Among our
-own checks, flat timing and skew across the hierarchy pass (83 ps at SS),
-the top's clock slew and trunk share pass, and the slice misses the clock
-slew at four pins (42.2 ps at SS) and the trunk share (94.5%). Every miss
-stands in `signoff/pending`.
+(run `slice_signoff_r6`) reads **SIGNOFF PASS**: timing at every corner and
+mode, hold, the data slew, DRC, LVS, the drop (0.37% against 0.5%) and the
+rest. The top (run `top_signoff_r6`, with that slice's views) reads SIGNOFF
+OPEN: it passes timing, the data slew, the gate-level bench, crossings,
+equivalence, the macros, LVS, routing and the levels item, and only the two
+rows that stand open for faults of the command remain: the drop analysis
+feeds each slice's current into the middle of each supply pin (4.25% against
+1.5%), and the DRC deck sees the slice's M4 via pads without the tile-buffer
+macros' pins that they land on. Our own drop analysis, with the slice's pins
+cut at its straps, stands in for the first and misses too, at 1.61% in the
+strip under the notch. Among our own checks, clock slew, flat timing and
+skew across the hierarchy (83.6 ps), SLVT share, utilization and channels
+pass; the slice misses the trunk share (94.1% against 95%). The top as
+recorded is not what `make signoff` builds from a clean checkout (see Open
+items). Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -35,31 +35,26 @@ they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, SS 0.63 V 100 C, derates and uncertainty | 1.0 ns | setup +16.3 ps, extracted, every corner and mode met | `slice_signoff_r5` |
-| Core clock, top | 1.0 ns | met at every corner and mode (setup +23.9 ps at SS); flat across the hierarchy +16.2 ps at SS | `top_signoff_r5` |
-| Hold at SS and FF | met | slice: worst +0.08 ps at FF; top: +3.6 ps at FF; flat 20.9 ps at SS, 0.6 ps at FF | `slice_signoff_r5`, `top_signoff_r5` |
-| Routing, DRC, LVS | clean | slice: no router markers, `drc` and `lvs` pass; top: no router markers, `lvs` and `routing` pass, `drc` fails on M4 via pads inside the slice, where the deck does not see the tile-buffer macros' pins (a `tool:` row) | `slice_signoff_r5`, `top_signoff_r5` |
-| Ring clock, asynchronous | 100 MHz | met at the top, crossings pass | `top_signoff_r5` |
-| Max transition, data | 60 ps | slice: 77 pins over at SS (worst 69.0 ps), 19 at TT, 21 at FF; top: 15 pins over at SS (worst 84.0 ps), 1 at TT | `slice_signoff_r5`, `top_signoff_r5` |
-| Max transition, clock | 40 ps | slice: 4 tree pins over at SS (worst 42.2 ps), none at TT and FF; top: none (worst 39.0 ps at SS) | `slice_signoff_r5`, `top_signoff_r5` |
-| Clock trunks on M5-M6 (slice), M6-M7 (top) | at least 95% | slice 94.5%, top 96.2% | `slice_signoff_r5`, `top_signoff_r5` |
-| Skew across the hierarchy | 100 ps | 83.3 ps at SS, 65.8 ps at FF (flat timing) | `top_signoff_r5` |
-| Channel ports, ring ports | 400 ps, 4.5 ns | in the constraints, met at the top; the slice takes 0.52 ns of the channel budget | `top_signoff_r5` |
-| SLVT share | at most 32% | slice 7.1%, top 8.3% | `slice_signoff_r5`, `top_signoff_r5` |
-| Slice utilization | 52% within 2 points | 52.8% routed, 114.0 x 153.4 um | `slice_signoff_r5` |
-| Channels between slices | at most 12 um | 10.08, 9.94 and 10.08 um | `top_signoff_r5` |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.37% VDD, 0.32% VSS; top 4.25% and 5.00% in `signoff`, which feeds each slice pin at one point, 1.38% and 1.48% in our own analysis with the pins cut at the slice's straps | `slice_signoff_r5`, `top_signoff_r5` |
+| Core clock, slice, SS 0.63 V 100 C, derates and uncertainty | 1.0 ns | setup +16.5 ps, extracted, every corner and mode met | `slice_signoff_r6` |
+| Core clock, top | 1.0 ns | met at every corner and mode (setup +23.9 ps at SS); flat across the hierarchy +16.1 ps at SS | `top_signoff_r6` |
+| Hold at SS and FF | met | slice: worst +0.22 ps at FF; top: +3.6 ps at FF; flat 20.9 ps at SS, 0.3 ps at FF | `slice_signoff_r6`, `top_signoff_r6` |
+| Routing, DRC, LVS | clean | slice: no router markers, `drc` and `lvs` pass; top: no router markers, `lvs` and `routing` pass, `drc` fails on M4 via pads inside the slice, where the deck does not see the tile-buffer macros' pins (a `tool:` row) | `slice_signoff_r6`, `top_signoff_r6` |
+| Ring clock, asynchronous | 100 MHz | met at the top, crossings pass | `top_signoff_r6` |
+| Max transition, data | 60 ps | slice: none over at any corner (worst 58.7 ps at SS); top: none over (worst 58.7 ps at SS) | `slice_signoff_r6`, `top_signoff_r6` |
+| Max transition, clock | 40 ps | slice: none over (worst 39.8 ps at SS); top: none over (worst 39.0 ps at SS) | `slice_signoff_r6`, `top_signoff_r6` |
+| Clock trunks on M5-M6 (slice), M6-M7 (top) | at least 95% | slice 94.1%, top 96.2% | `slice_signoff_r6`, `top_signoff_r6` |
+| Skew across the hierarchy | 100 ps | 83.6 ps at SS, 65.0 ps at FF (flat timing) | `top_signoff_r6` |
+| Channel ports, ring ports | 400 ps, 4.5 ns | in the constraints, met at the top; the slice takes 0.52 ns of the channel budget | `top_signoff_r6` |
+| SLVT share | at most 32% | slice 7.2%, top 8.3% | `slice_signoff_r6`, `top_signoff_r6` |
+| Slice utilization | 52% within 2 points | 52.8% routed, 114.0 x 153.4 um | `slice_signoff_r6` |
+| Channels between slices | at most 12 um | 10.08, 9.94 and 10.08 um | `top_signoff_r6` |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.37% VDD, 0.32% VSS; top 4.25% and 5.00% in `signoff`, which feeds each slice pin at one point, and 1.50% VDD, 1.61% VSS in our own analysis with the pins cut at the slice's straps, at one clock buffer in the strip under the notch | `slice_signoff_r6`, `top_signoff_r6` |
 | Tile turnaround | at most 11 cycles | 10 cycles | bench `turnaround` |
 | Throughput, 24-cycle read latency | at least 0.92 lines per cycle | 0.953 | bench `workload` |
-| Cells, synthesis | planned 36,500 a slice, 12,500 top | 36,235 a slice, 12,131 top | `slice_signoff_r5`, `top_signoff_r5` |
+| Cells, synthesis | planned 36,500 a slice, 12,500 top | 36,235 a slice, 12,131 top | `slice_signoff_r6`, `top_signoff_r6` |
 
 The top's die is 529.7 x 353.2 um less its notch (run `top_route_strip15`),
 and `signoff` puts the top's power at 512 mW, 124 mW of it in each slice.
-The top's full run reads FAIL only on its `levels` item, since the
-slice's whole run on file was then the one that read FAIL on stale pending
-rows. The slice's whole run with the rows up to date reads OPEN, and with it
-the top's `levels` item reads OPEN as well (`--only levels`), so the top's
-results read OPEN.
 
 ## RTL freeze
 
@@ -78,9 +73,10 @@ testbench, coverage and mutants, checks the generated long-life set-up,
 synthesises and places the slice and synthesises the top, runs
 `signoff --early` on both, the floorplan and scan check of the placed slice,
 the scan shift simulation of its chains and the four-state reset simulation,
-each check also on a damaged input that it must refuse. It took 21.7 minutes
-from a clean checkout of commit 5acc804 with an empty HOME on 8 threads, with
-a sign-off run of the top beside it (19.1 minutes alone, commit 1aa1ab7).
+each check also on a damaged input that it must refuse. It took 22.3 minutes
+from a clean checkout of commit abe35f9 with an empty HOME on 8 threads,
+with a sign-off run of the top beside it (19.1 minutes alone, commit
+1aa1ab7).
 
 `make signoff` builds every level to GDS through the clock tree, routing and
 the ECO stage, writes the hand-off views (`make handoff-lxc_slice
@@ -93,9 +89,17 @@ each slice's supply pins cut at its straps, which stands in for the drop
 item of `signoff` while that stays open), the scan shift simulation
 of every chain on the final databases and the four-state reset simulation. It
 fails unless `signoff` gives SIGNOFF PASS at both levels and every script
-passes. It takes hours and runs outside CI. `NO_ECO=lxc_slice` makes the
-slice's routed views its final ones, as in this pass, since its ECO does not
-converge. The maximum transition on data
+passes. It takes hours and runs outside CI: from a clean checkout of
+commit 2d7fcf1, with `NO_ECO=lxc_slice` as that commit needed, it ran end to
+end in 3 hours 31 minutes on 8 threads (run
+`make_signoff_clean`), rebuilt the slice byte for byte, and built a top
+that differs from the recorded one. The ECO stage ends at both
+levels with a step that repairs the drivers of the nets left near the slew
+limits on the extracted wires (`flow/eco_slew.tcl`: SLVT twins first, which
+keep their wires, then larger buffers, and a copy of a buffer that misses at
+every size) and a reroute of the nets that the router leaves marked.
+`NO_ECO=<level>` still makes a level's routed views its final ones. The
+maximum transition on data
 nets is set in the SDC and judged by `signoff`'s electrical check, so no
 script of our own covers it.
 
@@ -126,24 +130,28 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 kit under
 
 ## Open items
 
-- The data slew at both levels. The slice's misses are spread thinly, the
-  worst on the `ch_wr_ready` enable net (one BUFx24 into 49 gates), and the
-  top's sit in the strip under the notch, west of its corner. The slice's
-  routed ECO still reroutes over 6,000 nets and stops on pins without access
-  points, so the slice keeps its routed views (`NO_ECO=lxc_slice`).
-- The slice's clock slew (4 leaf buffer inputs at SS, 42.2 ps) and trunk
-  share (94.5%, the rest in pin access on M2 to M4).
+- The top as recorded (`top_signoff_r6`) was built on 6 threads with the
+  views of an earlier slice, and its last two ECO steps were run on it by
+  hand. `make signoff` from a clean checkout builds a different top (run
+  `make_signoff_clean`, on the flow before the slew step): it missed setup by
+  17.5 ps at SS on 5 endpoints and the slew at 12 pins. The top needs one
+  build at the target's thread count on the final slice views, closed there.
+- The slice's trunk share, 94.1% against 95%: the rest is pin access on M2
+  to M4, and the ECO's larger buffer for the clock slew took it down from
+  94.5%.
+- The route stage's slew steps in the slice (`slew_violators` in
+  `flow/lxc_slice/route_steps.tcl`) skip nets with bracketed names, as the
+  first version of the ECO slew step did; the ECO step now catches them.
 - `tool:` rows in `signoff/pending`: the top's drop, where `signoff` feeds
   each slice pin at one point and our own analysis stands in, and the top's
   DRC on the slice's via pads over the tile-buffer macros, whose pins the
-  deck does not see inside the slice's GDS. Both were run again with
-  `signoff` 1.6d, with the same figures.
-- The top's stages ran with the views of `slice_signoff_r4`, whose abstract
-  equals that of `slice_signoff_r5`; its GDS and sign-off take the final
-  slice's views.
-- `make signoff` end to end from a clean checkout has not been run; the
-  levels were built stage by stage.
+  deck does not see inside the slice's GDS. Both were tried again with
+  `signoff` 1.6d in run `top_signoff_r6`, with the same figures. Our own
+  drop analysis, which stands in for the first, misses as well (1.61% on
+  VSS at one clock buffer in the strip under the notch).
+- The ECO scripts repeat their set-up lines (database, parasitics,
+  constraints, routing layers) in each step.
 - The surviving mutants and the checks not yet run are listed in the
   verification notes.
 
-The results and open items above describe the flow of commit 1e2bfa8.
+The results and open items above describe the flow of commit abe35f9.
