@@ -421,6 +421,29 @@ clock slew. Skew across the hierarchy, flip-flops and macro clock pins
 together, is held to 100 ps, and each slice's port registers stay within 30 ps
 of the top's mean arrival at every corner.
 
+Top register tree
+~~~~~~~~~~~~~~~~~
+
+The top's registers lie in a strip about 380 um wide and 50 um tall. The tree
+builder's H-tree halves north and south as often as east and west, so half of
+its levels put two buffers at one spot and the others spanned twice the
+distance. Its leaves could also reach far beyond their cluster diameter (one
+spanned 100 um). The slew passes then hung copies of upper buffers among their
+far loads, and in run ``top_signoff_r7`` one level-1 net reached two such
+copies 80 um out, which read 69 and 64 ps at SS.
+
+The tree builder's leaf clusters are therefore kept and everything above them
+is built again. A leaf wider than the 30 um cluster diameter is parted, across
+the longer side of its registers' box, into leaves that fit it. The leaves are
+then halved by count, each time across the longer side of their box, to one
+depth for all (about six leaves under each lowest node). Each node buffer
+stands midway between its two children, and every arm of one level gets the
+same number of repeaters, at most 35 um apart, so that every leaf sees the
+same number of stages. Only leaf buffers are split by the slew passes. In the
+first build of this tree the estimate at CTS, with M6 wire, read at most
+34.4 ps on a register-tree net, against 75.1 ps on run ``top_signoff_r7``'s
+tree, and the top's registers spread over 27 ps at SS rather than 51 ps.
+
 Power
 -----
 

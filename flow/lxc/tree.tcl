@@ -187,9 +187,166 @@ clock_tree_synthesis -clk_nets [list [$register_net getName] [$ring_net getName]
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -apply_ndr none
 
-# The tree builder moves each tap to the middle of its registers, so the wire from the split gets
-# repeaters as the trunk does, and the ring's tap a buffer at its pin again.
+# REGISTER TREE ABOVE THE LEAVES
+# The top's registers lie in a strip some 380 um wide and 50 um tall. The tree builder's H-tree
+# halves north and south as often as east and west, so half its levels stood two buffers at one
+# spot and the rest spanned twice the distance. Its level-1 net on the west half then took the
+# copies of the slew passes as far as 80 um out, and two of its loads read 69 and 64 ps at SS
+# (run top_signoff_r7). Only its leaf buffers are kept. Above them the tree is built again: the
+# leaves are halved by count across the longer side of their box to one depth for all, each node
+# buffer stands midway between its two children, and every arm of a level gets the same number of
+# repeaters, at most a leg's spacing apart, so that every leaf sees the same stages.
+set register_tree_fanout 6
+proc is_leaf {inst} {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} { return 0 }
+    }
+    return 1
+}
 set register_tap [[$register_net getFirstOutput] getInst]
+set register_leaves {}
+set upper_buffers {}
+foreach inst [tree_buffers $register_net] {
+    if {[is_leaf $inst]} { lappend register_leaves $inst } else { lappend upper_buffers $inst }
+}
+# A register that the builder hung on an upper level gets a leaf buffer of its own beside it.
+set lone_registers {}
+foreach net [concat [list $register_net] [lmap inst $upper_buffers { [$inst findITerm Y] getNet }]] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match clkbuf_* [[$iterm getInst] getName]]} { lappend lone_registers $iterm }
+    }
+}
+set index 0
+foreach iterm $lone_registers {
+    lassign [center [[$iterm getInst] getBBox]] x y
+    $iterm disconnect
+    set leaf_net [clock_buffer clkbuf_reg_lone_$index $clock_buffer $x $y $register_net]
+    $iterm connect $leaf_net
+    lappend register_leaves [[$leaf_net getFirstOutput] getInst]
+    incr index
+}
+# Some of the builder's leaves are far wider than its cluster diameter: one reached 100 um of the
+# strip, and the slew passes then hung a copy of it 50 um from the tree. Such a leaf's registers are
+# halved across the longer side of their box until each part fits a box of the cluster diameter,
+# and each part gets a leaf buffer at its middle.
+proc register_groups {points} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] < 2 || max($width, $height) <= $::clock_cluster_diameter} { return [list $points] }
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [register_groups [lrange $sorted 0 $half-1]] [register_groups [lrange $sorted $half end]]]
+}
+set wide_leaves 0
+set index 0
+foreach inst $register_leaves {
+    set net [[$inst findITerm Y] getNet]
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend points [concat [center [[$iterm getInst] getBBox]] [list $iterm]] }
+    }
+    set groups [register_groups $points]
+    if {[llength $groups] == 1} continue
+    incr wide_leaves
+    foreach group $groups first [concat 1 [lrepeat [expr {[llength $groups] - 1}] 0]] {
+        set x [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}]
+        if {$first} {
+            $inst setLocation [um $x] [um $y]
+            continue
+        }
+        set leaf_net [clock_buffer clkbuf_reg_leaf_$index [[$inst getMaster] getName] $x $y $register_net]
+        foreach point $group {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        lappend register_leaves [[$leaf_net getFirstOutput] getInst]
+        incr index
+    }
+}
+puts "tree: $wide_leaves leaves wider than $clock_cluster_diameter um parted, $index leaf buffers added"
+foreach inst $register_leaves { [$inst findITerm A] disconnect }
+set upper_nets [lmap inst $upper_buffers { [$inst findITerm Y] getNet }]
+foreach inst $upper_buffers { odb::dbInst_destroy $inst }
+foreach net $upper_nets { odb::dbNet_destroy $net }
+puts "tree: [llength $register_leaves] register leaves kept ([llength $lone_registers] of them for registers on upper levels), [llength $upper_buffers] upper buffers taken out"
+
+# A node is {x y children leaves}, in um.
+proc halve_leaves {leaves depth} {
+    set points [lmap inst $leaves { concat [center [$inst getBBox]] [list $inst] }]
+    if {$depth == 0} {
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+        return [list $x $y {} $leaves]
+    }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lmap point [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points] { lindex $point 2 }]
+    set half [expr {[llength $sorted] / 2}]
+    set first [halve_leaves [lrange $sorted 0 $half-1] [expr {$depth - 1}]]
+    set second [halve_leaves [lrange $sorted $half end] [expr {$depth - 1}]]
+    set x [expr {([lindex $first 0] + [lindex $second 0]) / 2.0}]
+    set y [expr {([lindex $first 1] + [lindex $second 1]) / 2.0}]
+    return [list $x $y [list $first $second] {}]
+}
+proc longest_arms {node level} {
+    lassign $node x y children
+    foreach child $children {
+        lassign $child child_x child_y
+        set arm [expr {abs($child_x - $x) + abs($child_y - $y)}]
+        if {![info exists ::arm_um($level)] || $arm > $::arm_um($level)} { set ::arm_um($level) $arm }
+        longest_arms $child [expr {$level + 1}]
+    }
+}
+# Repeaters along an L-shaped arm, first along x and then along y, count of them evenly spaced, and
+# the node buffer at its end; returns the net that the node buffer drives.
+proc clock_arm {net name from to count} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set run_x [expr {abs($x1 - $x0)}]
+    set length [expr {$run_x + abs($y1 - $y0)}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set distance [expr {$length * $index / ($count + 1)}]
+        if {$distance <= $run_x} {
+            set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $distance}]
+            set y $y0
+        } else {
+            set x $x1
+            set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $run_x)}]
+        }
+        set net [clock_buffer ${name}_repeater_$index $::clock_buffer $x $y $net]
+    }
+    return [clock_buffer $name $::clock_buffer $x1 $y1 $net]
+}
+proc build_node {node net name level} {
+    lassign $node x y children leaves
+    foreach inst $leaves { [$inst findITerm A] connect $net }
+    set index 0
+    foreach child $children {
+        lassign $child child_x child_y
+        set child_net [clock_arm $net ${name}_$index [list $x $y] [list $child_x $child_y] $::arm_repeaters($level)]
+        build_node $child $child_net ${name}_$index [expr {$level + 1}]
+        incr index
+    }
+}
+set register_depth [expr {max(1, int(ceil(log(double([llength $register_leaves]) / $register_tree_fanout) / log(2))))}]
+set register_root [halve_leaves $register_leaves $register_depth]
+array unset arm_um
+longest_arms $register_root 1
+for {set level 1} {$level <= $register_depth} {incr level} {
+    set arm_repeaters($level) [expr {max(0, int(ceil($arm_um($level) / $clock_leg_um)) - 1)}]
+    puts [format "tree: register level %d, longest arm %.1f um, %d repeaters an arm" $level $arm_um($level) $arm_repeaters($level)]
+}
+$register_tap setLocation [um [lindex $register_root 0]] [um [lindex $register_root 1]]
+build_node $register_root $register_net clkbuf_reg 1
+
+# The wire from the split to the register tap gets repeaters as the trunk does, and the ring's tap,
+# which the tree builder moved to the middle of its registers, a buffer at its pin again.
 set tap_input [$register_tap findITerm A]
 $tap_input disconnect
 $tap_input connect [clock_leg $split_net clkbuf_register_leg [list $split_x $trunk_y] [center [$register_tap getBBox]] 0]
@@ -199,11 +356,10 @@ $ring_input disconnect
 set ring_pin_net [clock_buffer clkbuf_ring_pin $clock_buffer [expr {$ring_x + $clock_leaf_offset_um}] $ring_y $ring_port_net]
 $ring_input connect [clock_leg $ring_pin_net clkbuf_ring_leg [list $ring_x $ring_y] [center [$ring_tap getBBox]] 0]
 
-# The tree's upper levels spread over 100 um of the strip under the notch, and their far loads saw
-# up to 63 ps at SS. Wires longer than a trunk segment get a repeater. The repair picks any buffer
-# (a BUFx6f here), so each repeater becomes a BUFx12, named as a clock buffer for the trunk rule. It
-# takes the SLVT flavour, since in LVT the registers behind three repeaters on the west edge came
-# 23 ps later.
+# Any clock wire still longer than a trunk segment, in the ring's tree or a long leaf, gets a
+# repeater. The repair picks any buffer (a BUFx6f here), so each repeater becomes a BUFx12, named as
+# a clock buffer for the trunk rule. It takes the SLVT flavour, since in LVT the registers behind
+# three such repeaters on the west edge came 23 ps later in an earlier tree.
 foreach inst [$chip getInsts] { set placed([$inst getName]) 1 }
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $clock_segment_um
@@ -214,6 +370,7 @@ foreach inst [$chip getInsts] {
     $inst rename clkbuf_repeater_$index
     incr index
 }
+puts "tree: $index repeaters on clock wires over $clock_segment_um um"
 
 # MACRO LEAF BUFFERS
 # Each format-table clock pin gets a leaf buffer beside it, and both leaves hang on one branch buffer
@@ -331,7 +488,9 @@ foreach master $clock_larger_buffers {
 # Where even the largest buffer of a register tree leaves loads over the margin, its wire is too
 # long: the loads on the side of the farthest one, beyond half its distance, get a copy of the
 # buffer among them, fed from the same net. One ring leaf spread over 95 um left five registers at
-# 51 ps. The trunk and H-tree keep their shape.
+# 51 ps. The trunk and H-tree keep their shape. Only leaf buffers are split: a copy of an upper
+# buffer stood among its far loads and stretched the net above it, which read 69 ps at SS once
+# routed (run top_signoff_r7).
 #
 # A net whose loads stand on both sides of a format-table half is routed around the macro, where
 # the placement estimate takes a straight wire. With the table beside the sequencers, one leaf of
@@ -404,6 +563,7 @@ foreach inst [concat [tree_buffers $register_net] [tree_buffers $ring_net]] {
         lassign $load - - - load_x load_y
         if {[behind_table $x $y $load_x $load_y]} { lappend behind $load }
     }
+    if {![is_leaf $inst]} continue
     if {[llength $behind] > 0 && [llength $behind] < [llength $loads]} {
         incr copies_behind [split_off $inst $loads $behind]
     } elseif {[worst_load_slew $inst] > $clock_slew_margin_ps} {
@@ -521,7 +681,8 @@ puts "tree: [llength $shadowed] clock buffers moved out of the strap shadows, [l
 # The balance and the moves out of the shadows change the tree after its repair, and a split
 # lengthens the net above it. In one build a leaf over 75 um of the strip and an upper net that had
 # taken a split's copy still read 50 and 53 ps in the estimate, and 49 and 56 ps once routed. Each
-# register-tree buffer over the margin is upsized, or split where it is the largest, until none is.
+# register-tree buffer over the margin is upsized, or split where it is the largest and a leaf,
+# until none is; an upper buffer still over is reported.
 set sizes [concat $clock_buffer $clock_larger_buffers]
 for {set round 0} {$round < 3} {incr round} {
     set repaired 0
@@ -531,7 +692,7 @@ for {set round 0} {$round < 3} {incr round} {
         if {$size >= 0 && $size < [llength $sizes] - 1} {
             replace_cell [get_cells [$inst getName]] [lindex $sizes [expr {$size + 1}]]
             incr repaired
-        } else {
+        } elseif {[is_leaf $inst]} {
             set loads [tree_loads $inst]
             incr repaired [split_off $inst $loads [far_loads $loads]]
         }
