@@ -6,7 +6,10 @@ set corner $::env(CORNER)
 set out_dir build/flow/$block
 source flow/$block/setup.tcl
 
-foreach lib [concat $cell_libs($corner) $macro_libs] {
+# A level with hardened blocks reads their views of the same corner. Without them the top's view
+# had no arc for a port that leads into a slice.
+set corner_block_libs [lmap lib $block_libs { string map [list _SS.lib _$corner.lib] $lib }]
+foreach lib [concat $cell_libs($corner) $macro_libs $corner_block_libs] {
     read_liberty $lib
 }
 set source $::env(SOURCE)
@@ -16,6 +19,12 @@ read_db $source
 # The views are written from the clocks and the long-life set-up alone. The mode SDC's port drivers
 # would add their delay to every arc, and into the unbuffered clock net several nanoseconds.
 create_clock -name core_clk -period $clock_period_ps [get_ports core_clk]
+# Every crossing between the two clocks is synchronised inside, and bounded by the mode constraints'
+# own maximum delays, so the view gives each port its arcs to its own clock only.
+if {[llength [get_ports -quiet ring_clk]]} {
+    create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+    set_clock_groups -asynchronous -group core_clk -group ring_clk
+}
 source tech/$block.longlife.sdc
 source $platform_dir/setRC.tcl
 source flow/$block/clock.tcl
@@ -35,4 +44,54 @@ if {[file exists $spef]} {
 write_timing_model -library_name ${block}_$corner $out_dir/${block}_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/$block.lef
+}
+
+# NOTCH
+# The abstract blocks the whole bounding box on every layer. The die of an L-shaped level leaves its
+# notch to the chip, so each obstruction becomes the die's rectangles, cut at every corner's height.
+set chip [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set points [[$chip getDieAreaPolygon] getPoints]
+set outline {}
+for {set index 0} {$index < [$points size]} {incr index} {
+    set point [$points get $index]
+    lappend outline [list [$point x] [$point y]]
+}
+if {$corner eq "SS" && [llength [lsort -unique $outline]] > 4} {
+    set heights [lsort -integer -unique [lmap point $outline { lindex $point 1 }]]
+    set rectangles {}
+    foreach bottom [lrange $heights 0 end-1] top [lrange $heights 1 end] {
+        set middle [expr {($bottom + $top) / 2.0}]
+        set crossings {}
+        foreach start $outline end [concat [lrange $outline 1 end] [lrange $outline 0 0]] {
+            lassign $start x0 y0
+            lassign $end x1 y1
+            if {$x0 == $x1 && $middle > min($y0, $y1) && $middle < max($y0, $y1)} { lappend crossings $x0 }
+        }
+        foreach {left right} [lsort -integer $crossings] {
+            lappend rectangles [format "     RECT  %g %g %g %g ;" [expr {$left / double($dbu)}] \
+                [expr {$bottom / double($dbu)}] [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]]
+        }
+    }
+    set box [$chip getDieArea]
+    set whole [format "     RECT  %g %g %g %g ;" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    set file [open $out_dir/$block.lef]
+    set lines [split [read $file] "\n"]
+    close $file
+    set cut 0
+    set kept {}
+    foreach line $lines {
+        if {$line eq $whole} {
+            lappend kept {*}$rectangles
+            incr cut
+        } else {
+            lappend kept $line
+        }
+    }
+    set file [open $out_dir/$block.lef w]
+    puts -nonewline $file [join $kept "\n"]
+    close $file
+    if {$cut == 0} { error "abstract: no obstruction of the whole box ($whole) in $out_dir/$block.lef" }
+    puts "abstract: $cut obstructions cut to [llength $rectangles] rectangles of the die"
 }
