@@ -95,11 +95,9 @@ Pin positions are the pin centres in the final DEF of run
   trunk runs straight along the strip to the slices. The scan pins lie
   around it, below the notch line, and the ring and reset pins just above
   that line.
-* The LEF abstract has one obstruction per layer, from the wells to M9, over
-  the whole bounding box, because it is written with every occupied layer
-  bloated to the box. Only the DEF's die polygon leaves the notch free. The
-  obstructions must be cut back to the L before the retry buffers are placed
-  in the notch.
+* The LEF abstract's ``SIZE`` is the bounding box, as LEF requires, but its
+  obstructions cover only the L, as two rectangles on every layer from the
+  wells to M9, so the notch is free for the retry buffers.
 
 Layers
 ------
@@ -473,14 +471,16 @@ Where ``NO_ECO`` names a level, its final views are copies of the routed ones.
    * - LEF abstract
      - ``<level>.lef``
      - ``6_final.odb``, by ``write_abstract_lef`` with every occupied layer
-       bloated
+       bloated, and at the top each obstruction cut to the die's two
+       rectangles
      - ``flow/abstract.tcl`` in the SS session of the rule for
        ``build/flow/<level>/<level>.lef``
    * - Liberty, SS, TT, FF
      - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
-     - ``6_final.odb`` and ``6_final.spef``, with ``core_clk``, the long-life
-       derates and transition limits and the propagated tree, one session
-       per corner
+     - ``6_final.odb`` and ``6_final.spef``, with ``core_clk`` (and at the
+       top ``ring_clk``, asynchronous to it), the long-life derates and
+       transition limits and the propagated tree, one session per corner.
+       The top reads the slice's views of the same corner.
      - ``flow/abstract.tcl`` (``write_timing_model``), same rule
    * - Netlist
      - ``<level>.v``
@@ -504,14 +504,10 @@ that run.
 
 Note the following when the views are used at the chip:
 
-* The Liberty views are written from the clock and the long-life set-up
-  alone, without the port budgets and drivers of the mode constraints. The
-  top's views carry the ``core_clk`` clock-tree path and arcs only for
-  ``core_rst_n``, ``scan_en`` and scan bits 32 to 35. They carry no arc for
-  the channel ports, which pass through the spines into the slices, and none
-  for the ring ports, since ``ring_clk`` is not defined when they are
-  written. The channel and ring interfaces must therefore be timed with the
-  top's netlist and SPEF and the slice's views, as our flat timing does.
+* The Liberty views are written from the clocks and the long-life set-up
+  alone, without the port budgets and drivers of the mode constraints, which
+  would add their delay to every arc. The top's views time each channel port
+  through the slice's own view, and each ring port against ``ring_clk``.
 * In the hand-off SDC each port budget is referenced to one register clock
   pin at the clock's mean arrival (``u_registers.entry_valid$_DFFE_PP_/CLK``
   for ``core_clk`` and ``u_ring_node.start_wdata[30]$_DFFE_PP_/CLK`` for

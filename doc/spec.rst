@@ -433,8 +433,12 @@ far loads, and in run ``top_signoff_r7`` one level-1 net reached two such
 copies 80 um out, which read 69 and 64 ps at SS.
 
 The tree builder's leaf clusters are therefore kept and everything above them
-is built again. A leaf wider than the 30 um cluster diameter is parted, across
-the longer side of its registers' box, into leaves that fit it. The leaves are
+is built again. A leaf wider than one and a half cluster diameters (45 um) is
+parted, across the longer side of its registers' box, into leaves that fit
+that width, and a register that the builder hung on an upper level joins the
+nearest leaf. Every leaf buffer costs about half a micron of trunk wire off
+M6 and M7 at its input pin, so parting at the 30 um diameter itself, which
+added 37 leaves, took the trunk share to 94.9% (run ``top_signoff_r8``). The leaves are
 then halved by count, each time across the longer side of their box, to one
 depth for all (about six leaves under each lowest node). Each node buffer
 stands midway between its two children, and every arm of one level gets the
