@@ -433,20 +433,22 @@ far loads, and in run ``top_signoff_r7`` one level-1 net reached two such
 copies 80 um out, which read 69 and 64 ps at SS.
 
 The tree builder's leaf clusters are therefore kept and everything above them
-is built again. A leaf wider than one and a half cluster diameters (45 um) is
-parted, across the longer side of its registers' box, into leaves that fit
-that width, and a register that the builder hung on an upper level joins the
-nearest leaf. Every leaf buffer costs about half a micron of trunk wire off
-M6 and M7 at its input pin, so parting at the 30 um diameter itself, which
-added 37 leaves, took the trunk share to 94.9% (run ``top_signoff_r8``). The leaves are
+is built again. A leaf wider than the 30 um cluster diameter is parted, across
+the longer side of its registers' box, into leaves that fit it. The leaves are
 then halved by count, each time across the longer side of their box, to one
 depth for all (about six leaves under each lowest node). Each node buffer
 stands midway between its two children, and every arm of one level gets the
 same number of repeaters, at most 35 um apart, so that every leaf sees the
-same number of stages. Only leaf buffers are split by the slew passes. In the
-first build of this tree the estimate at CTS, with M6 wire, read at most
-34.4 ps on a register-tree net, against 75.1 ps on run ``top_signoff_r7``'s
-tree, and the top's registers spread over 27 ps at SS rather than 51 ps.
+same number of stages. Only leaf buffers are split by the slew passes. In run
+``top_signoff_r8`` the worst register-tree net read 34.4 ps in the estimate
+at CTS with M6 wire and 35.2 ps once routed, against 75.1 and 69.1 ps on run
+``top_signoff_r7``'s tree. The top's registers spread over 27 ps at SS rather
+than 51 ps, and the skew across the hierarchy fell from 72.7 to 46.0 ps.
+
+The rebuilt tree has 301 trunk loads where the builder's had 236, and each
+load's input pin is reached through about half a micron of M2 to M5, so the
+top's trunk share fell from 96.0% to 94.9%. Two trials with fewer loads did
+not hold a margin (run ``top_signoff_r8``, section Trunk share).
 
 Power
 -----

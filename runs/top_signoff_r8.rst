@@ -132,3 +132,43 @@ on the 32 nets of the lowest level, which feed the 179 leaves, and 43 um on
 the upper register-tree nets. The 37 leaves added by parting wide leaves and
 the seven leaf buffers of registers on upper levels account for 44 of the
 65 added loads.
+
+Two trials with fewer trunk loads were routed and not kept. Both were built
+from this run's placement at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Trunk nets
+     - Trunk wire
+     - On M6 and M7
+     - WNS at SS, routed
+     - Hold at FF, routed
+   * - this run
+     - 101
+     - 3,116 um
+     - 94.9%
+     - +80.1 ps
+     - 3.0 ps
+   * - about twelve leaves under each lowest node (one level fewer), registers
+       on upper levels joined to the nearest leaf
+     - 62
+     - 2,894 um
+     - 95.3%
+     - +24.4 ps
+     - -0.2 ps
+   * - wide leaves parted at 45 um, registers on upper levels joined to the
+       nearest leaf (by make, commit da1de16, ECO stopped)
+     - 94
+     - 2,986 um
+     - 94.8%
+     - +19.1 ps
+     - 0.8 ps
+
+The share moved by half a point between trees of about the same wire, so
+neither change was judged to give a margin, and both cost 60 ps of setup at
+SS. The first moved the top's registers 20 ps earlier against the slices.
+The second's setup loss was not traced. The top's trunk share stays open in
+``signoff/pending``. A fix has to shorten the pin access of the trunk loads
+or lengthen their runs on M6 and M7, not only cut their number.

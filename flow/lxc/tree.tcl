@@ -209,39 +209,32 @@ set upper_buffers {}
 foreach inst [tree_buffers $register_net] {
     if {[is_leaf $inst]} { lappend register_leaves $inst } else { lappend upper_buffers $inst }
 }
-# A register that the builder hung on an upper level joins the nearest leaf.
+# A register that the builder hung on an upper level gets a leaf buffer of its own beside it.
 set lone_registers {}
 foreach net [concat [list $register_net] [lmap inst $upper_buffers { [$inst findITerm Y] getNet }]] {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && ![string match clkbuf_* [[$iterm getInst] getName]]} { lappend lone_registers $iterm }
     }
 }
+set index 0
 foreach iterm $lone_registers {
     lassign [center [[$iterm getInst] getBBox]] x y
-    set nearest ""
-    set best 1e12
-    foreach leaf $register_leaves {
-        lassign [center [$leaf getBBox]] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best} { set best $distance; set nearest $leaf }
-    }
     $iterm disconnect
-    $iterm connect [[$nearest findITerm Y] getNet]
+    set leaf_net [clock_buffer clkbuf_reg_lone_$index $clock_buffer $x $y $register_net]
+    $iterm connect $leaf_net
+    lappend register_leaves [[$leaf_net getFirstOutput] getInst]
+    incr index
 }
-
 # Some of the builder's leaves are far wider than its cluster diameter: one reached 100 um of the
 # strip, and the slew passes then hung a copy of it 50 um from the tree. Such a leaf's registers are
-# halved across the longer side of their box until each part fits within one and a half cluster
-# diameters, and each part gets a leaf buffer at its middle. Each leaf adds about half a micron of
-# trunk wire off the trunk layers at its input pin, and parting at the diameter itself added 37
-# leaves and took the trunk share to 94.9% (run top_signoff_r8).
-set leaf_part_um [expr {1.5 * $clock_cluster_diameter}]
+# halved across the longer side of their box until each part fits a box of the cluster diameter,
+# and each part gets a leaf buffer at its middle.
 proc register_groups {points} {
     set xs [lmap point $points { lindex $point 0 }]
     set ys [lmap point $points { lindex $point 1 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $points] < 2 || max($width, $height) <= $::leaf_part_um} { return [list $points] }
+    if {[llength $points] < 2 || max($width, $height) <= $::clock_cluster_diameter} { return [list $points] }
     set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
     set half [expr {[llength $sorted] / 2}]
     return [concat [register_groups [lrange $sorted 0 $half-1]] [register_groups [lrange $sorted $half end]]]
@@ -274,12 +267,12 @@ foreach inst $register_leaves {
         incr index
     }
 }
-puts "tree: $wide_leaves leaves wider than $leaf_part_um um parted, $index leaf buffers added"
+puts "tree: $wide_leaves leaves wider than $clock_cluster_diameter um parted, $index leaf buffers added"
 foreach inst $register_leaves { [$inst findITerm A] disconnect }
 set upper_nets [lmap inst $upper_buffers { [$inst findITerm Y] getNet }]
 foreach inst $upper_buffers { odb::dbInst_destroy $inst }
 foreach net $upper_nets { odb::dbNet_destroy $net }
-puts "tree: [llength $register_leaves] register leaves kept, [llength $lone_registers] registers on upper levels moved to the nearest, [llength $upper_buffers] upper buffers taken out"
+puts "tree: [llength $register_leaves] register leaves kept ([llength $lone_registers] of them for registers on upper levels), [llength $upper_buffers] upper buffers taken out"
 
 # A node is {x y children leaves}, in um.
 proc halve_leaves {leaves depth} {
