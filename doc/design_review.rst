@@ -95,16 +95,16 @@ yet, the row says so.
      - Slice channel budget 0.60 ns, leaving 200 ps in the top (0.52 ns
        since row 22).
      - Flat timing across the hierarchy passes at SS and FF (run
-       ``top_signoff_r7``: setup +12.8 ps, hold 2.9 ps).
+       ``make_signoff_r8``: setup +30.3 ps, hold 2.9 ps).
    * - 11
      - A 25 fF macro clock pin on a shared leaf breaks the 40 ps clock slew.
      - minor
      - Each macro clock pin gets its own leaf buffer.
      - The slice's tree gives each macro clock pin its own BUFx16f leaf
        (run ``slice_cts``). The clock slew script passes every macro clock
-       pin at both levels, and every slice pin at every corner and mode (run
-       ``slice_signoff_r7``); at the top it fails on one register-tree net
-       (row 36).
+       pin at both levels, and every clock-tree pin at every corner and mode
+       (run ``make_signoff_r8``: worst 39.8 ps in the slice, 35.2 ps at the
+       top).
    * - 12
      - A 12 um strip under the notch reaches 1 um into it.
      - minor
@@ -308,10 +308,12 @@ yet, the row says so.
        2 um above the notch line), and a split whose copy stands at its far
        loads lengthens the net above it.
      - serious
-     - Loads behind a table half get a copy of their buffer among them, and
-       a last pass upsizes or splits every register-tree buffer over 36 ps.
-       The last pass still leaves one level-1 net at 69.1 ps; it stays open.
-     - ``top_table_south``, ``top_signoff_r7`` (open)
+     - Loads behind a table half get a copy of their buffer among them. The
+       register tree is built again above the tree builder's leaves, with
+       node buffers midway between their children (the specification,
+       section Top register tree), and the slew passes split only leaves.
+     - ``top_signoff_r8``, ``make_signoff_r8`` (worst register-tree net
+       35.2 ps at SS)
    * - 37
      - The strip under the notch joins its M5 straps to M7 only through the
        M6 pair at its south edge, and the slices' 1 um halo ends the VSS M5
@@ -321,3 +323,11 @@ yet, the row says so.
      - The strip keeps the M6 pair nearest its middle, and the slices' halo
        is 0.9 um on their north side.
      - ``top_signoff_r7`` (1.08% and 1.30%)
+   * - 38
+     - The rebuilt register tree has 301 trunk loads against the tree
+       builder's 236, each reached through about half a micron of M2 to M5,
+       and the top's trunk share fell from 96.0% to 94.9%.
+     - serious
+     - Open. Two trees with fewer loads routed at 95.3% and 94.8% and lost
+       60 ps of setup, so neither was kept.
+     - ``top_signoff_r8`` (open, in the pending list)

@@ -8,12 +8,9 @@ management ring and to the chip's bumps. The ports, registers and reset rules
 are in the Interface document, and the floorplan, clock and power grid are
 derived in the specification.
 
-The figures below come from runs ``top_signoff_r7`` and ``slice_signoff_r7``,
-built from the flow of commit 88180f4. The top's register tree has been
-rebuilt in the flow since then (the specification, section Top register
-tree), so the top's clock figures will change with its next run. The
-timing, clock and power figures are estimates (see SRAM views), and the block
-is not signed off (see Status).
+The figures below come from run ``make_signoff_r8``, a ``make signoff`` from
+a clean checkout of commit f03a3e6. The timing, clock and power figures are
+estimates (see SRAM views), and the block is not signed off (see Status).
 
 Outline and pins
 ----------------
@@ -38,10 +35,10 @@ east edges.
        (264.87, 353.16), (0, 353.16) um
    * - Slices ``u_slice0`` to ``u_slice3``
      - 114.048 x 153.36 um each, R0, lower-left corners at y = 8.1 um and
-       x = 21.744, 145.872, 269.856 and 393.984 um (run ``top_signoff_r7``)
+       x = 21.744, 145.872, 269.856 and 393.984 um (run ``make_signoff_r8``)
 
 Pin positions are the pin centres in the final DEF of run
-``top_signoff_r7``.
+``make_signoff_r8``.
 
 .. list-table::
    :header-rows: 1
@@ -132,15 +129,14 @@ port registers. ``ring_clk`` is the management block's 100 MHz clock. It has
 no fixed phase to ``core_clk``, and every crossing inside the block is
 synchronised.
 
-The table gives the insertion delay from each clock pin for the rising edge.
-The Liberty rows are the ``min_clock_tree_path`` and ``max_clock_tree_path``
-values of the hand-off views. The flat rows come from our flat timing of both
-levels with their extracted parasitics and the derates in force, from the
-earliest early arrival to the latest late arrival over every register and
-macro clock pin. The top's view ends below the slices' late arrivals, so it
-appears to leave the slices' own trees out. We have not traced how the view
-forms these values. The Liberty views carry no figure for ``ring_clk``, and
-the flat timing runs at SS and FF only.
+The table gives the insertion delay from each clock pin for the rising edge,
+from our flat timing of both levels with their extracted parasitics and the
+derates in force, from the earliest early arrival to the latest late arrival
+over every register and macro clock pin. The slice's own Liberty views give
+the slice's tree alone. The top's views carry a ``core_clk`` clock-tree path
+whose minimum lies above its maximum (478.7 and 312.5 ps at SS), so it is not
+an insertion delay and must not be used as one. The flat timing runs at SS
+and FF only.
 
 .. list-table::
    :header-rows: 1
@@ -152,29 +148,23 @@ the flat timing runs at SS and FF only.
      - FF
      - Run
    * - ``core_clk`` of ``lxc``
-     - Liberty view
-     - 456.0 to 517.2 ps
-     - 344.8 to 393.2 ps
-     - 280.8 to 322.9 ps
-     - ``top_signoff_r7``
-   * - ``core_clk`` of ``lxc``
      - flat, 28,055 clock pins of both levels
-     - 439.4 to 590.7 ps
+     - 460.9 to 589.8 ps
      - not run
-     - 269.6 to 376.6 ps
-     - ``top_signoff_r7``
+     - 282.2 to 376.3 ps
+     - ``make_signoff_r8``
    * - ``ring_clk`` of ``lxc``
      - flat, 283 ring-domain registers
-     - 129.3 to 165.9 ps
+     - 129.4 to 165.9 ps
      - not run
-     - 77.4 to 100.0 ps
-     - ``top_signoff_r7``
+     - 77.4 to 99.9 ps
+     - ``make_signoff_r8``
    * - ``core_clk`` of ``lxc_slice``
      - Liberty view
      - 178.8 to 216.6 ps
      - 136.7 to 169.8 ps
      - 113.2 to 144.0 ps
-     - ``slice_signoff_r7``
+     - ``make_signoff_r8``
 
 Port budgets
 ------------
@@ -293,31 +283,31 @@ through the slice's spine without a stage of its own in the RTL.
      - ``core_clk``
      - 789
      - inverted
-     - ``slice_signoff_r7``
+     - ``make_signoff_r8``
    * - ``8s+7``
      - slice ``s``, chain 7
      - ``core_clk``
      - 787
      - inverted
-     - ``slice_signoff_r7``
+     - ``make_signoff_r8``
    * - 32 to 34
      - top core logic
      - ``core_clk``
      - 672
      - not inverted
-     - ``top_signoff_r7``
+     - ``make_signoff_r8``
    * - 35
      - top core logic
      - ``core_clk``
      - 669
      - inverted
-     - ``top_signoff_r7``
+     - ``make_signoff_r8``
    * - 36
      - ring node
      - ``ring_clk``
      - 283
      - inverted
-     - ``top_signoff_r7``
+     - ``make_signoff_r8``
 
 The lengths and polarities were traced on each level's final database, and
 each chain was shifted through in simulation at 100 MHz (``make
@@ -365,9 +355,9 @@ them run again.
      - 82
      - 720
 
-The bumps are those of the floorplan of run ``top_signoff_r7``. Under the
+The bumps are those of the floorplan of run ``make_signoff_r8``. Under the
 workload ``signoff`` puts the block at 512 mW, 124 mW of it in each slice
-(runs ``top_signoff_r7`` and ``slice_signoff_r7``).
+(runs ``make_signoff_r8`` and ``make_signoff_r8``).
 
 The static drop limit is 2% per rail, measured from the bumps across both
 levels. We share it as 1.5% in the top's grid and 0.5% in each slice's,
@@ -394,22 +384,22 @@ supply.
      - ``signoff``, ``ir``
      - 0.37%
      - 0.32%
-     - ``slice_signoff_r7``
+     - ``make_signoff_r8``
    * - ``lxc``
      - 1.5%
      - ``signoff``, ``ir``, one point per slice pin (open)
      - 4.25% at ``u_slice1``
      - 5.00% at ``u_slice3``
-     - ``top_signoff_r7``
+     - ``make_signoff_r8``
    * - ``lxc``
      - 1.5%
      - ours, slice pins cut at the straps
-     - 1.08% at (312.1, 162.8) um
-     - 1.30% at (322.7, 163.1) um
-     - ``top_signoff_r7``
+     - 1.17% at (311.6, 162.8) um
+     - 1.32% at (322.7, 163.1) um
+     - ``make_signoff_r8``
 
-With our analysis the worst figures of the two levels add up to 1.45% on
-``VDD`` and 1.62% on ``VSS``.
+With our analysis the worst figures of the two levels add up to 1.54% on
+``VDD`` and 1.64% on ``VSS``.
 
 SRAM views
 ----------
@@ -498,9 +488,8 @@ Where ``NO_ECO`` names a level, its final views are copies of the routed ones.
        with the tree built
      - ``flow/handoff.tcl`` (``write_sdc``)
 
-The top's views of run ``top_signoff_r7`` were written from its final
-database under ``build/handoff/lxc``. The slice's were not written again in
-that run.
+Both levels' views of run ``make_signoff_r8`` were written from their final
+databases.
 
 Note the following when the views are used at the chip:
 
@@ -509,17 +498,19 @@ Note the following when the views are used at the chip:
   would add their delay to every arc. The top's views time each channel port
   through the slice's own view, and each ring port against ``ring_clk``.
 * In the hand-off SDC each port budget is referenced to one register clock
-  pin at the clock's mean arrival (``u_registers.entry_valid$_DFFE_PP_/CLK``
-  for ``core_clk`` and ``u_ring_node.start_wdata[30]$_DFFE_PP_/CLK`` for
-  ``ring_clk`` in run ``top_signoff_r7``), so these files time ``lxc`` with
+  pin at the clock's mean arrival
+  (``g_channel[1].u_job_sequencer.waiting_job[57]$_DFFE_PP_/CLK`` for
+  ``core_clk`` and ``u_ring_node.start_addr[11]$_DFFE_PP_/CLK`` for
+  ``ring_clk`` in run ``make_signoff_r8``), so these files time ``lxc`` with
   its own netlist.
 
 Status
 ------
 
-The slice passes ``signoff`` in full. The top passes setup, hold, LVS,
-routing and the clock crossings, and fails the electrical check (below).
-The README, section Open items, lists every open item.
+The slice passes ``signoff`` in full. The top passes every check of
+``signoff`` but the drop and one DRC rule, both open as faults of the
+command, with our own stand-ins passing. The trunk shares miss at both
+levels. The README, section Open items, lists every open item.
 
 .. list-table::
    :header-rows: 1
@@ -529,32 +520,31 @@ The README, section Open items, lists every open item.
      - Run
    * - Worst setup slack of the slice at SS
      - +16.5 ps
-     - ``slice_signoff_r7``
+     - ``make_signoff_r8``
    * - Worst hold slack of the slice
      - +0.22 ps at FF
-     - ``slice_signoff_r7``
+     - ``make_signoff_r8``
    * - Worst setup slack of the top at SS
-     - +68.7 ps
-     - ``top_signoff_r7``
+     - +80.4 ps
+     - ``make_signoff_r8``
    * - Worst hold slack of the top
-     - +4.3 ps at FF
-     - ``top_signoff_r7``
+     - +5.1 ps at FF
+     - ``make_signoff_r8``
    * - Flat timing across both levels, setup at SS
-     - +12.8 ps
-     - ``top_signoff_r7``
+     - +30.3 ps
+     - ``make_signoff_r8``
    * - Flat timing across both levels, hold at FF
      - +2.9 ps
-     - ``top_signoff_r7``
+     - ``make_signoff_r8``
+   * - Skew across the hierarchy, late arrivals at SS
+     - 46.0 ps
+     - ``make_signoff_r8``
 
 The open items that bear on integration:
 
-* One net of the top's register tree drives two clock-tree pins over the
-  60 ps transition limit at SS (69.1 and 64.0 ps), and our clock slew script
-  finds 9 clock-tree pins over the 40 ps clock limit at SS, 7 at TT and 5 at
-  FF (run ``top_signoff_r7``).
 * The top's drop row of ``signoff`` is open, as described under Power.
 * The top's DRC row for M4 via pads is open. The deck reads the slice's GDS,
   in which the tile-buffer macros are empty cells, so the slice's via pads
   on their supply pins stand alone. Our stand-in (``make drc-standin-lxc``)
   finds every such marker on one of those pads.
-* The LEF obstructions cover the notch (see Outline and pins).
+* The top's Liberty views carry no usable insertion delay (see Clocks).

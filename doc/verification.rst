@@ -110,7 +110,7 @@ five chains. ``make scan-shift-refuses-damage`` trades the scan inputs of two
 neighbours in chain 3 of the slice after the trace, and requires that chain,
 and only that one, to fail.
 
-.. list-table:: Scan shift on the placed databases
+.. list-table:: Scan shift on the final databases (run ``make_signoff_r8``)
    :header-rows: 1
 
    * - Level
@@ -120,14 +120,14 @@ and only that one, to fail.
      - Result
    * - ``lxc_slice``
      - 0 to 7 on ``core_clk``
-     - 765 (chain 7: 763)
-     - 6,118
+     - 789 (chain 7: 787)
+     - 6,310
      - every chain passes, inverting
    * - ``lxc``
      - 32 to 35 on ``core_clk``, 36 on ``ring_clk``
-     - 687 (chain 36: 283)
-     - 3,031
-     - every chain passes, inverting
+     - 672 (chain 35: 669, chain 36: 283)
+     - 2,968
+     - every chain passes; 32 to 34 do not invert, 35 and 36 do
 
 Results
 -------

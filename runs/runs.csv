@@ -81,3 +81,8 @@ top_table_south (tree and strip repair),detailed route,26.6,0.0,-2.9,0,0,3476
 top_table_south (2 um; new grid; make at 8 threads),ECO (not signed off: a clock leaf at 115 ps),9.1,0.0,-2.1,0,0,3501
 slice_signoff_r7,sign-off (SIGNOFF PASS; database as slice_signoff_r6),16.5,0.0,0.2,0,0,7200
 top_signoff_r7,sign-off (SIGNOFF FAIL: electrical on two clock-tree pins; ir and drc open on tool rows),68.7,0.0,4.3,0,0,3475
+top_signoff_r8,sign-off (FAIL only on two pending rows that nothing fails any more; ir and drc open on tool rows),80.4,0.0,5.1,0,0,3462
+top_signoff_r8 trial (one level fewer),detailed route (not kept: trunk 95.3%),24.4,0.0,-0.2,0,0,3473
+top_signoff_r8 trial (leaves parted at 45 um),detailed route (not kept: trunk 94.8%),19.1,0.0,0.8,0,0,3461
+make_signoff_r8 (lxc_slice),sign-off (SIGNOFF PASS; database as slice_signoff_r7),16.5,0.0,0.2,0,0,7200
+make_signoff_r8 (lxc),sign-off (database as top_signoff_r8),80.4,0.0,5.1,0,0,3462

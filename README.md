@@ -10,19 +10,15 @@ register ring node and the slice spines. The design is built on ASAP7 at
 
 ![Placed top: the four slices along the south edge, the format-table macros and the top logic in the strip under the notch and at the south end of the north-west quarter](runs/lxc_place.png)
 
-The block is **not signed off**. Both levels were built by make at 8 threads
-from the committed flow, routed with no router markers, streamed to GDS and
-judged by `signoff` in full. The slice (run `slice_signoff_r7`) reads
-**SIGNOFF PASS**. The top (run `top_signoff_r7`) passes timing with +68.7 ps
-at SS, hold, LVS, routing, crossings and the gate-level bench, but fails the
-electrical check on two clock-tree pins (69.1 and 64.0 ps) of one net of its
-register tree, and keeps the two rows that stand open for faults of the
-command (the drop fed at one point of each slice pin, and the DRC deck that
-does not see the tile-buffer macros' pins inside the slice). Our own
-stand-ins for those two rows pass. Among our own checks, the top's clock
-slew misses on the same net, and the slice's trunk share misses (94.1%
-against 95%); the rest pass. No `make signoff` has yet run from a clean
-checkout of the current flow. Every miss stands in `signoff/pending`.
+The block is **not signed off**. `make signoff` ran end to end from a clean
+checkout of commit f03a3e6 at 8 threads (run `make_signoff_r8`). The slice
+reads **SIGNOFF PASS**. The top passes every check of `signoff` except the two
+rows that stand open for faults of the command (the drop fed at one point of
+each slice pin, and the DRC deck that does not see the tile-buffer macros'
+pins inside the slice), and our own stand-ins for those rows pass
+(run `top_signoff_r8`, the same database). Among our own scripts the trunk
+share misses at both levels (slice 94.1%, top 94.9%, against 95%); the rest
+pass. Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -31,24 +27,24 @@ they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, SS 0.63 V 100 C, derates and uncertainty | 1.0 ns | setup +16.5 ps, extracted, every corner and mode met | `slice_signoff_r7` |
-| Core clock, top | 1.0 ns | met at every corner and mode (setup +68.7 ps at SS); flat across the hierarchy +12.8 ps at SS | `top_signoff_r7` |
-| Hold at SS and FF | met | slice: worst +0.22 ps at FF; top: +4.3 ps at FF; flat 20.1 ps at SS, 2.9 ps at FF | `slice_signoff_r7`, `top_signoff_r7` |
-| Routing, DRC, LVS | clean | slice: no router markers, `drc` and `lvs` pass; top: no router markers, `lvs` and `routing` pass, `drc` fails only on M4 via pads inside the slice, where the deck does not see the tile-buffer macros' pins (a `tool:` row; our stand-in passes) | `slice_signoff_r7`, `top_signoff_r7` |
-| Ring clock, asynchronous | 100 MHz | met at the top, crossings pass | `top_signoff_r7` |
-| Max transition, data | 60 ps | slice: none over at any corner (worst 58.7 ps at SS); top: two clock-tree buffer inputs judged against this limit at SS, 69.1 and 64.0 ps | `slice_signoff_r7`, `top_signoff_r7` |
-| Max transition, clock | 40 ps | slice: none over (worst 39.8 ps at SS); top: 9 pins over at SS (worst 69.1 ps), 7 at TT, 5 at FF | `slice_signoff_r7`, `top_signoff_r7` |
-| Clock trunks on M5-M6 (slice), M6-M7 (top) | at least 95% | slice 94.1%, top 96.0% | `slice_signoff_r7`, `top_signoff_r7` |
-| Skew across the hierarchy | 100 ps | 72.7 ps at SS, 59.6 ps at FF (flat timing, spread of the late arrivals) | `top_signoff_r7` |
-| Channel ports, ring ports | 400 ps, 4.5 ns | in the constraints, met at the top; the slice takes 0.52 ns of the channel budget | `top_signoff_r7` |
-| SLVT share | at most 32% | slice 7.2%, top 8.5% | `slice_signoff_r7`, `top_signoff_r7` |
-| Slice utilization | 52% within 2 points | 52.8% routed, 114.0 x 153.4 um | `slice_signoff_r7` |
-| Channels between slices | at most 12 um | 10.08, 9.94 and 10.08 um | `top_signoff_r7` |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.37% VDD, 0.32% VSS; top 4.25% and 5.00% in `signoff`, which feeds each slice pin at one point, and 1.08% VDD, 1.30% VSS in our own analysis with the pins cut at the slice's straps | `slice_signoff_r7`, `top_signoff_r7` |
+| Core clock, slice, SS 0.63 V 100 C, derates and uncertainty | 1.0 ns | setup +16.5 ps, extracted, every corner and mode met | `make_signoff_r8` |
+| Core clock, top | 1.0 ns | met at every corner and mode (setup +80.4 ps at SS); flat across the hierarchy +30.3 ps at SS | `make_signoff_r8` |
+| Hold at SS and FF | met | slice: worst +0.22 ps at FF; top: +5.1 ps at FF; flat 20.9 ps at SS, 2.9 ps at FF | `make_signoff_r8` |
+| Routing, DRC, LVS | clean | slice: no router markers, `drc` and `lvs` pass; top: no router markers, `lvs` and `routing` pass, `drc` fails only on M4 via pads inside the slice, where the deck does not see the tile-buffer macros' pins (a `tool:` row; our stand-in passes) | `make_signoff_r8` |
+| Ring clock, asynchronous | 100 MHz | met at the top, crossings pass | `make_signoff_r8` |
+| Max transition, data | 60 ps | none over at any corner at either level (slice worst 58.7 ps at SS) | `make_signoff_r8` |
+| Max transition, clock | 40 ps | none over at either level (slice worst 39.8 ps, top 35.2 ps, both at SS) | `make_signoff_r8` |
+| Clock trunks on M5-M6 (slice), M6-M7 (top) | at least 95% | **slice 94.1%, top 94.9%** | `make_signoff_r8` |
+| Skew across the hierarchy | 100 ps | 46.0 ps at SS, 44.7 ps at FF (flat timing, spread of the late arrivals) | `make_signoff_r8` |
+| Channel ports, ring ports | 400 ps, 4.5 ns | in the constraints, met at the top; the slice takes 0.52 ns of the channel budget | `make_signoff_r8` |
+| SLVT share | at most 32% | slice 7.2%, top 8.6% | `make_signoff_r8` |
+| Slice utilization | 52% within 2 points | 52.8% routed, 114.0 x 153.4 um | `make_signoff_r8` |
+| Channels between slices | at most 12 um | 10.08, 9.94 and 10.08 um | `make_signoff_r8` |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.37% VDD, 0.32% VSS; top 4.25% and 5.00% in `signoff`, which feeds each slice pin at one point, and 1.17% VDD, 1.32% VSS in our own analysis with the pins cut at the slice's straps | `make_signoff_r8` |
 | Tile turnaround | at most 11 cycles | 10 cycles | bench `turnaround` |
 | Throughput, 24-cycle read latency | at least 0.92 lines per cycle | 0.953 | bench `workload` |
-| Cells, synthesis | planned 36,500 a slice, 12,500 top | 36,235 a slice, 12,131 top | `slice_signoff_r7`, `top_signoff_r7` |
-| Cells as placed | about 122,000 in all (first estimate) | 51,926 a slice and 25,357 in the top, 233,061 in all; after routing and the ECO 54,090 a slice and 29,968 in the top, 246,328 in all (fill, decap and taps left out); 66 macros | `slice_signoff_r7`, `top_signoff_r7` |
+| Cells, synthesis | planned 36,500 a slice, 12,500 top | 36,235 a slice, 12,131 top | `make_signoff_r8` |
+| Cells as placed | about 122,000 in all (first estimate) | 51,926 a slice and 25,357 in the top, 233,061 in all; after routing and the ECO 54,090 a slice and 29,767 in the top, 246,127 in all (fill, decap and taps left out); 66 macros | `make_signoff_r8` |
 
 The slice is about twice the first estimate of 27,000 cells. Synthesis
 already gives 36,235 (6,310 flip-flops, and the crossbar's and rotator's
@@ -94,11 +90,8 @@ over a tile-buffer macro's supply pin), the scan shift simulation of every
 chain on the final databases and the four-state reset simulation. It fails
 unless `signoff` gives SIGNOFF PASS at both levels and every script
 passes. It takes hours and runs outside CI. From a clean checkout of
-commit 2d7fcf1 it ran end to end once, in 3 hours 31 minutes on 8 threads
-(run `make_signoff_clean`); the current flow has not yet run that way. Its
-levels were built by make at 8 threads in runs `slice_signoff_r7` and
-`top_signoff_r7`, and `signoff` and the own scripts were then run on them
-one by one. The ECO stage ends at both levels with a step that repairs the
+commit f03a3e6 it ran end to end in 3 hours 53 minutes on 8 threads (run
+`make_signoff_r8`, below). The ECO stage ends at both levels with a step that repairs the
 drivers of the nets left near the slew limits on the extracted wires
 (`flow/eco_slew.tcl`: the SLVT twin first, which keeps its wires, then
 larger sizes, a copy of a buffer that misses at every size, and a buffer
@@ -107,10 +100,15 @@ leaves marked. `NO_ECO=<level>` still makes a level's routed views its final
 ones. The maximum transition on data nets is set in the SDC and judged by
 `signoff`'s electrical check, so no script of our own covers it.
 
-`make handoff` writes both levels' hand-off views under `build/handoff/`:
-the routed database (ODB and DEF), GDS, LEF, Liberty at SS, TT and FF, the
-netlist, one SPEF (the kit's extraction rules have one corner) and the SDC
-of each mode.
+`make handoff` writes both levels' hand-off views under
+`build/handoff/<level>/`: the routed database (ODB and DEF), GDS, LEF,
+Liberty at SS, TT and FF, the netlist, one SPEF (the kit's extraction rules
+have one corner) and the SDC of each mode. The integration notes list each
+view with what it is written from. The trunk-layer report of each level
+lands in `build/checks/<level>/trunk_report.txt` (`make trunk-report-<level>`),
+and `make tech-check` shows that the long-life set-up under `tech/`
+regenerates unchanged from the installed kit and that the loose policy is
+refused.
 
 Other targets: `make place-lxc`, `make route-lxc_slice`, `make route-lxc`,
 `make check-floorplan-lxc`, `make runs/lxc_place.png`, `make tech` (writes
@@ -137,30 +135,58 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 kit under
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | run table, run records and layout pictures |
 
+## Release 1.0
+
+Release 1.0 is not cut. It waits for closure: a `make signoff` from a clean
+checkout that passes at both levels with every own script passing, or with
+only `tool:` rows left open, each with its stand-in passing. The trunk
+shares still miss at both levels.
+
+The candidate is commit f03a3e6. Later commits change only documents, run
+records and the pending list, and leave every flow, constraint and RTL file
+as it was. From a clean clone of f03a3e6, `make THREADS=8 signoff` ran end to
+end in 3 hours 53 minutes (run `make_signoff_r8`), beside other flow runs on the same
+machine, and ended with
+
+    make signoff: failed: signoff-lxc own-checks
+
+| Step | Verdict |
+|---|---|
+| `signoff` on `lxc_slice` | SIGNOFF PASS (28 passed) |
+| `signoff` on `lxc` | SIGNOFF FAIL: only the pending list's two electrical rows, under which nothing fails any more; `ir` and `drc` open on their `tool:` rows |
+| `signoff` on `lxc`, on the same databases with the pending list of the documents' commit | TBD_TOP_HEAD |
+| own scripts | trunk share fails at both levels (94.1%, 94.9%); clock slew, SLVT share, floorplan figures, flat timing and skew, our drop (1.17%, 1.32%) and the DRC stand-in (2,884 of 2,884 markers) pass |
+| scan shift, both levels, on the final databases | pass, 8 chains in the slice and 5 at the top |
+| four-state reset simulation | pass |
+| `signoff run --release`, `lxc_slice` | SIGNOFF PASS (28 passed) |
+| `signoff run --release`, `lxc` | TBD_REL_TOP |
+
+The slice's databases and views came out byte for byte those of run
+`slice_signoff_r7` (the GDS differs only in its structures' dates), and the
+top's final DEF byte for byte that of run `top_signoff_r8`, which make built
+at 8 threads in a checkout of its own.
+
 ## Open items
 
-- The top's register tree: its last slew pass hung copies of two level-3
-  buffers, placed at their far loads by the format table, on one level-1
-  net (`clknet_1_0_1_clknet_register_tap`), which then reached 70 um and
-  69.1 ps at SS. `signoff`'s electrical check fails on two of its pins and
-  our clock slew script on 9 pins at SS (run `top_signoff_r7`). The pass
-  should repair an upper-level net by a repeater toward its far loads, or
-  split only leaf buffers.
-- `make signoff` has not yet run from a clean checkout of the current flow.
-  The levels of runs `slice_signoff_r7` and `top_signoff_r7` were built by
-  make at 8 threads from the committed files, and `signoff` and the own
-  scripts were run on them one by one.
-- The slice's trunk share, 94.1% against 95%. Of the 171 um of trunk wire off
-  M5 and M6, 121 um are pin-access pieces under 0.5 um at the trunk buffers'
-  pins, so a fix has to change how the trunk reaches its pins; the ECO's
-  larger buffer for the clock slew takes it from 94.5% to 94.1%.
+- The trunk shares: slice 94.1% and top 94.9%, against 95%. Each trunk load's
+  M1 input pin is reached through about half a micron of M2 to M5 (0.39 um a
+  load over the slice's 441 loads, 0.53 um over the top's 301), so the share
+  follows the number of loads. The top's rebuilt register tree has 65 more
+  loads than the tree builder's had (96.0% in run `top_signoff_r7`), and two
+  trees with fewer loads did not hold a margin (run `top_signoff_r8`). The
+  slice would need about 70 loads fewer at its present wire, for example
+  larger leaf clusters, which its 39.8 ps clock slew leaves little room for.
 - `tool:` rows in `signoff/pending`: the top's drop, where `signoff` feeds
   each slice pin at one point, and the top's DRC on the slice's via pads over
   the tile-buffer macros, whose pins the deck does not see inside the slice's
-  GDS. Both were tried again with `signoff` 1.6d in run `top_signoff_r7`,
-  with the same figures. Our own drop analysis (`make ir-spread-lxc`, 1.08%
-  and 1.30%) and `make drc-standin-lxc` stand in for them and pass.
+  GDS. Both were tried again with `signoff` 1.6d in run `make_signoff_r8`,
+  with the same figures. Our own drop analysis (`make ir-spread-lxc`) and
+  `make drc-standin-lxc` stand in for them and pass.
+- The top's Liberty views give a `core_clk` clock-tree path whose minimum lies
+  above its maximum (478.7 and 312.5 ps at SS), so they carry no usable
+  insertion delay; the integration notes give it from flat timing.
 - The surviving mutants and the checks not yet run are listed in the
   verification notes.
 
-The results and open items above describe the flow of commit 88180f4 (runs `slice_signoff_r7` and `top_signoff_r7`).
+The results and open items above describe the flow of commit f03a3e6 (run
+`make_signoff_r8`).
