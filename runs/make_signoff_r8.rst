@@ -1,5 +1,5 @@
 ``make signoff`` from a clean checkout of commit f03a3e6
-=======================================================
+========================================================
 
 The whole sign-off target was run once from a fresh clone of commit f03a3e6,
 in a folder of its own with an empty ``build/``::
@@ -64,7 +64,17 @@ before the hand-off views equal these. Its stages:
 
 The pending list of commit f03a3e6 still held the two electrical rows of run
 ``top_signoff_r7``, and the check fails a row under which nothing fails. The
-rows were removed in the next commit. TBD_HEAD_SENTENCE
+rows were removed in the next commit, and ``signoff run signoff/lxc.toml
+--record`` on the same databases, from a clone of commit 50ecd65 with the
+clean run's ``build/``, read::
+
+    PASS  electrical   13 of 13 items passed, 474 s
+    OPEN  ir           0 of 2 items passed, 1218 s
+    OPEN  drc          3 of 4 items passed, 4804 s
+    SIGNOFF OPEN lxc (not signed off): 26 passed; open: ir, drc; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its figures are those now in ``runs/signoff.csv``. Neither folder lies under
+the project's own root, so ``lock`` had nothing to compare in either run.
 
 Own scripts
 -----------

@@ -12,11 +12,13 @@ register ring node and the slice spines. The design is built on ASAP7 at
 
 The block is **not signed off**. `make signoff` ran end to end from a clean
 checkout of commit f03a3e6 at 8 threads (run `make_signoff_r8`). The slice
-reads **SIGNOFF PASS**. The top passes every check of `signoff` except the two
-rows that stand open for faults of the command (the drop fed at one point of
-each slice pin, and the DRC deck that does not see the tile-buffer macros'
-pins inside the slice), and our own stand-ins for those rows pass
-(run `top_signoff_r8`, the same database). Among our own scripts the trunk
+reads **SIGNOFF PASS**. The top reads **SIGNOFF OPEN**: it passes every check
+of `signoff` except the two rows that stand open for faults of the command
+(the drop fed at one point of each slice pin, and the DRC deck that does not
+see the tile-buffer macros' pins inside the slice), and our own stand-ins for
+those rows pass. In the clean run itself the top read SIGNOFF FAIL, only
+because its pending list still held two rows under which nothing failed any
+more; they were removed, and the same databases were judged again. Among our own scripts the trunk
 share misses at both levels (slice 94.1%, top 94.9%, against 95%); the rest
 pass. Every miss stands in `signoff/pending`.
 
@@ -154,7 +156,7 @@ machine, and ended with
 |---|---|
 | `signoff` on `lxc_slice` | SIGNOFF PASS (28 passed) |
 | `signoff` on `lxc` | SIGNOFF FAIL: only the pending list's two electrical rows, under which nothing fails any more; `ir` and `drc` open on their `tool:` rows |
-| `signoff` on `lxc`, on the same databases with the pending list of the documents' commit | TBD_TOP_HEAD |
+| `signoff` on `lxc`, on the same databases with the pending list of commit 50ecd65, recorded | SIGNOFF OPEN: `ir` and `drc` open on their `tool:` rows, everything else passes |
 | own scripts | trunk share fails at both levels (94.1%, 94.9%); clock slew, SLVT share, floorplan figures, flat timing and skew, our drop (1.17%, 1.32%) and the DRC stand-in (2,884 of 2,884 markers) pass |
 | scan shift, both levels, on the final databases | pass, 8 chains in the slice and 5 at the top |
 | four-state reset simulation | pass |
