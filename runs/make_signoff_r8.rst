@@ -128,4 +128,15 @@ lies above its maximum at every corner (478.7 and 312.5 ps at SS, 361.4 and
 Release bars
 ------------
 
-TBD_RELEASE_SECTION
+``signoff run --release`` was run on both levels' databases, from the same
+clone of commit 50ecd65 as above. The release bars allow no open item::
+
+    SIGNOFF PASS lxc_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+    FAIL  ir           0 of 2 items passed, 1157 s
+    FAIL  drc          3 of 4 items passed, 4596 s
+    SIGNOFF FAIL lxc (not signed off): 27 passed; failed: ir, drc; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top fails the release bars only on its two ``tool:`` rows, whose
+stand-ins pass (above). The trunk shares, which ``signoff`` does not judge,
+miss at both levels, so release 1.0 is not cut.

@@ -161,7 +161,7 @@ machine, and ended with
 | scan shift, both levels, on the final databases | pass, 8 chains in the slice and 5 at the top |
 | four-state reset simulation | pass |
 | `signoff run --release`, `lxc_slice` | SIGNOFF PASS (28 passed) |
-| `signoff run --release`, `lxc` | TBD_REL_TOP |
+| `signoff run --release`, `lxc` | SIGNOFF FAIL on `ir` and `drc`, the two `tool:` rows, since the release bars allow no open item; 27 checks pass |
 
 The slice's databases and views came out byte for byte those of run
 `slice_signoff_r7` (the GDS differs only in its structures' dates), and the
