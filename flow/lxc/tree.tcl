@@ -1,7 +1,10 @@
 # TREE SETTINGS
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx12_ASAP7_75t_L
-set clock_cluster_size 20
+# Each leaf buffer is a trunk load whose input pin is reached through about half a micron of M2
+# to M5. With clusters of 20 the top had 301 such loads and 94.9% of its trunk on M6 and M7 (run
+# make_signoff_r8), and with 28 it has 253 and 95.8% (run top_clusters_28).
+set clock_cluster_size 28
 set clock_cluster_diameter 30
 # Trunk repeaters stand at most 70 um apart, which keeps a BUFx12 on M6 under the 40 ps clock limit at SS.
 set clock_segment_um 70
@@ -185,7 +188,7 @@ clock_tree_synthesis -clk_nets [list [$register_net getName] [$ring_net getName]
     -root_buf $clock_buffer -buf_list $clock_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
-    -apply_ndr none
+    -apply_ndr none -dont_use_dummy_load
 
 # REGISTER TREE ABOVE THE LEAVES
 # The top's registers lie in a strip some 380 um wide and 50 um tall. The tree builder's H-tree
