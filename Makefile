@@ -261,9 +261,10 @@ early-lxc: $(BUILD)/lxc/1_synth.v
 SIGNOFF_STEPS := signoff-lxc_slice signoff-lxc own-checks "scan-shift-lxc_slice SCAN_STAGE=6_final" \
 	"scan-shift-lxc SCAN_STAGE=6_final" fourstate
 .PHONY: signoff signoff-lxc_slice signoff-lxc
+# Each verdict's figures are added to runs/signoff.csv.
 signoff-lxc_slice signoff-lxc: signoff-%: handoff-%
 	mkdir -p build/signoff
-	signoff run signoff/$*.toml -j $(THREADS) --out build/signoff/$* | tee build/signoff/$*.out
+	signoff run signoff/$*.toml -j $(THREADS) --record --out build/signoff/$* | tee build/signoff/$*.out
 	tail -n 1 build/signoff/$*.out | grep -q "^SIGNOFF PASS"
 
 signoff:
