@@ -445,10 +445,35 @@ at CTS with M6 wire and 35.2 ps once routed, against 75.1 and 69.1 ps on run
 ``top_signoff_r7``'s tree. The top's registers spread over 27 ps at SS rather
 than 51 ps, and the skew across the hierarchy fell from 72.7 to 46.0 ps.
 
-The rebuilt tree has 301 trunk loads where the builder's had 236, and each
-load's input pin is reached through about half a micron of M2 to M5, so the
-top's trunk share fell from 96.0% to 94.9%. Two trials with fewer loads did
-not hold a margin (run ``top_signoff_r8``, section Trunk share).
+With leaves of up to 20 registers the rebuilt tree had 301 trunk loads where
+the builder's had 236, and the top's trunk share fell from 96.0% to 94.9%
+(run ``top_signoff_r8``). The leaves now take up to 28 registers, as the next
+section explains.
+
+Trunk share
+~~~~~~~~~~~
+
+Every trunk load is a buffer with its input pin on M1, and the router reaches
+it from the trunk layers through short pieces of M2 to M4 (M2 to M5 at the
+top). In run ``make_signoff_r8`` these came to 0.39 um a load in the slice and
+0.53 um at the top, so the wire off the trunk layers grows with the number of
+trunk loads, and most of the loads are leaf-cluster buffers. The tree builder
+filled 313 of the slice's 317 leaves to the cluster size, so the size, not
+the 30 um diameter, set their number. We therefore size the leaf clusters
+for the trunk share as well as for the clock slew:
+
+* The slice's leaves take up to 24 registers. At 28 the output port registers
+  came out 81 ps late after the route's repairs, and the repair's buffers then
+  overflowed the merge corner (run ``slice_clusters_28``).
+* The top's leaves take up to 28 registers, and leaves wider than the 30 um
+  diameter are still parted.
+* The tree builder's dummy loads are left out at both levels, since they clock
+  nothing and each is one more trunk load.
+
+The slice then has 363 trunk loads instead of 440, and the top 253 instead
+of 303. In trials from the placed databases of ``make_signoff_r8`` the slice
+routed at 95.1% and the top at 95.8% after its ECO (runs
+``slice_clusters_24`` and ``top_clusters_28``).
 
 Power
 -----

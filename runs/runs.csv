@@ -86,3 +86,6 @@ top_signoff_r8 trial (one level fewer),detailed route (not kept: trunk 95.3%),24
 top_signoff_r8 trial (leaves parted at 45 um),detailed route (not kept: trunk 94.8%),19.1,0.0,0.8,0,0,3461
 make_signoff_r8 (lxc_slice),sign-off (SIGNOFF PASS; database as slice_signoff_r7),16.5,0.0,0.2,0,0,7200
 make_signoff_r8 (lxc),sign-off (database as top_signoff_r8),80.4,0.0,5.1,0,0,3462
+slice_clusters_28,global route (stopped: congestion after the second setup repair; trunk not routed),0.3,0.0,,,,
+slice_clusters_24,ECO slew step (trunk 95.1%; the reroute step stopped by hand),32.2,0.0,3.6,0,105,7208
+top_clusters_28,ECO (trunk 95.8%; on the slice views of make_signoff_r8),94.8,0.0,3.7,0,0,3436
