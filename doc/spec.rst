@@ -458,22 +458,24 @@ it from the trunk layers through short pieces of M2 to M4 (M2 to M5 at the
 top). In run ``make_signoff_r8`` these came to 0.39 um a load in the slice and
 0.53 um at the top, so the wire off the trunk layers grows with the number of
 trunk loads, and most of the loads are leaf-cluster buffers. The tree builder
-filled 313 of the slice's 317 leaves to the cluster size, so the size, not
-the 30 um diameter, set their number. We therefore size the leaf clusters
-for the trunk share as well as for the clock slew:
+filled 313 of the slice's 317 leaves to the cluster size of 20, so the size,
+not the 30 um diameter, set their number.
 
-* The slice's leaves take up to 24 registers. At 28 the output port registers
-  came out 81 ps late after the route's repairs, and the repair's buffers then
-  overflowed the merge corner (run ``slice_clusters_28``).
-* The top's leaves take up to 28 registers, and leaves wider than the 30 um
-  diameter are still parted.
-* The tree builder's dummy loads are left out at both levels, since they clock
-  nothing and each is one more trunk load.
+At the top the leaves therefore take up to 28 registers, leaves wider than
+the 30 um diameter are still parted, and the tree builder's dummy loads are
+left out, since they clock nothing. The top then has 253 trunk loads instead
+of 303, and routed at 95.8% (run ``top_clusters_28``).
 
-The slice then has 363 trunk loads instead of 440, and the top 253 instead
-of 303. In trials from the placed databases of ``make_signoff_r8`` the slice
-routed at 95.1% and the top at 95.8% after its ECO (runs
-``slice_clusters_24`` and ``top_clusters_28``).
+The slice keeps leaves of up to 20 registers for now, with 94.1% on M5 and
+M6. Larger leaves cut its trunk loads (363 at 24), but no size has yet given
+a slice that closes:
+
+* At 24 the slice routed at 94.99%, 0.1 um short of the share, and its ECO
+  then left 180 router markers that two reroute rounds did not clear (run
+  ``make_signoff_r9``).
+* At 26 and 28 the incremental global route after the route stage's second
+  setup repair overflowed (runs ``slice_clusters_26`` and
+  ``slice_clusters_28``).
 
 Power
 -----

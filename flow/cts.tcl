@@ -33,13 +33,10 @@ if {[info exists clock_tree_script]} {
     puts "cts: [llength $macros] macros taken off $clock_net"
 
     # CLOCK TREE
-    # The builder's dummy loads are left out. Each one is a further trunk load, reached from M5
-    # through M2 to M4, that clocks nothing, and the 24 on the slice's trunk nets of run
-    # make_signoff_r8 held about 9 um of its wire off the trunk layers.
     clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -tree_buf $clock_tree_buffer \
         -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
         -sink_clustering_max_diameter $clock_cluster_diameter \
-        -apply_ndr none -dont_use_dummy_load
+        -apply_ndr none
 
     # MACRO LEAF BUFFERS
     # Each macro gets a copy of the tree buffer that drives its nearest register leaf buffer, placed

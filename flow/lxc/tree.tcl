@@ -184,6 +184,7 @@ lassign [center [[$chip findBTerm ring_clk] getBBox]] ring_x ring_y
 set ring_net [clock_buffer clkbuf_ring_tap $clock_buffer [expr {$ring_x + $clock_leaf_offset_um}] $ring_y $ring_port_net]
 foreach iterm $ring_pins { $iterm connect $ring_net }
 
+# The builder's dummy loads are left out, since each would be one more trunk load that clocks nothing.
 clock_tree_synthesis -clk_nets [list [$register_net getName] [$ring_net getName]] \
     -root_buf $clock_buffer -buf_list $clock_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \

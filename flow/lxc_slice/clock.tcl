@@ -10,11 +10,7 @@ set clock_buffer BUFx12_ASAP7_75t_L
 # upsized after the tree is built.
 set clock_tree_buffer BUFx16f_ASAP7_75t_L
 set clock_tree_sizes {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-# Each leaf buffer is a trunk load whose input pin is reached through about 0.4 um of M2 to M4.
-# Clusters of 20 gave 317 leaves and 94.1% of the trunk on M5 and M6 (run make_signoff_r8). With 28
-# the output port registers came out 81 ps late after the route's repairs, and the repairs then
-# overflowed global routing (run slice_clusters_28).
-set clock_cluster_size 24
+set clock_cluster_size 20
 set clock_cluster_diameter 30
 # The clock pin's 70 um wire to the root buffer took 72 ps of slew from the port's driver, so an
 # entry buffer stands a third of the way down. repair_clock_nets would also cut the tree's own

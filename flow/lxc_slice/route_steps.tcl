@@ -256,9 +256,7 @@ proc after_timing_repair {} {
 
     # REMAINING SLEW, SETUP AND HOLD
     # The chains and the repeaters are kept out of these repairs: repair_design would size the hold
-    # cells down and lose their delay, and setup repair took the repeaters out before. Pin swaps are
-    # skipped, because one swapped the inputs of a gate on a held chain net and stopped the run with
-    # ODB-0372.
+    # cells down and lose their delay, and setup repair took the repeaters out before.
     estimate_parasitics -global_routing
     set kept [get_cells -quiet repeater*]
     foreach chain [input_chains] {
@@ -267,7 +265,7 @@ proc after_timing_repair {} {
     set kept [concat $kept [get_nets -quiet -of_objects [get_cells -quiet repeater*]]]
     set_dont_touch $kept
     repair_design -slew_margin 0 -cap_margin 0
-    repair_timing -setup -repair_tns 100 -max_passes 10 -skip_pin_swap
+    repair_timing -setup -repair_tns 100 -max_passes 10
     repair_hold
     unset_dont_touch $kept
     global_route -start_incremental
