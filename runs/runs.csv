@@ -89,3 +89,5 @@ make_signoff_r8 (lxc),sign-off (database as top_signoff_r8),80.4,0.0,5.1,0,0,346
 slice_clusters_28,global route (stopped: congestion after the second setup repair; trunk not routed),0.3,0.0,,,,
 slice_clusters_24,ECO slew step (trunk 95.1%; the reroute step stopped by hand),32.2,0.0,3.6,0,105,7208
 top_clusters_28,ECO (trunk 95.8%; on the slice views of make_signoff_r8),94.8,0.0,3.7,0,0,3436
+slice_clusters_26,global route (stopped: congestion in the incremental route after the second setup repair),1.7,0.0,,,,
+make_signoff_r9 (lxc_slice),ECO reroute (stopped by hand: 180 router markers after two rounds; trunk 94.99% routed),32.1,0.0,3.6,0,180,7208

@@ -79,6 +79,19 @@ global route then stopped on congestion in the merge corner::
 
     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
+A further slice trial at 26 (``slice_clusters_26``, 245 leaves, 343 trunk
+loads), started from the same placement while run ``make_signoff_r9`` was
+under way, stopped in the same place. The second repair met setup with one
+buffer (-4.8 to +1.7 ps), and the incremental global route then gave up the
+trunk rule on ``clknet_5_0_0_core_clk`` and stopped::
+
+    [WARNING GRT-0704] Try reduce the layer adjustment from 15.000001% to 6%
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Since the repair added a single buffer here, it is not the repair's buffers
+that overflow the slice's global routes. We did not find the cause in this
+session, and 24 is the largest cluster size at which the slice has routed.
+
 The other two routed:
 
 .. list-table::
@@ -130,7 +143,10 @@ SS (35.2 ps in ``make_signoff_r8``), and no pin passed 40 ps at any corner.
 
 Both changes went into the flow (slice clusters of 24, top clusters of 28, no
 dummy loads at either level, and no pin swaps in the slice's repair on held
-nets), and run ``make_signoff_r9`` rebuilt both levels from them.
+nets), and run ``make_signoff_r9`` rebuilt them from a clean checkout. There
+the slice routed at 94.99% at 8 threads, and its ECO left 180 router markers,
+so the slice went back to the tree of ``make_signoff_r8`` and only the top's
+change was kept.
 
 Not checked
 -----------
