@@ -185,7 +185,8 @@ yet, the row says so.
      - Trunk wires keep twice the kit's spacing at the kit's width.
      - ``slice_route_rect_only``. The slice routes with no markers under this
        rule, and the trunk-layer report finds every trunk net under it, but
-       only 91.5% of its wire on M5 and M6 (run ``slice_signoff_regrid``).
+       only 94.1% of its wire on M5 and M6 (run ``make_signoff_r8``; open in
+       the pending list).
    * - 24
      - Each tile-buffer macro draws about 10 mA through its M4 supply stripes,
        and the core straps every 5.4 um crossed it once or twice, so the
@@ -328,6 +329,8 @@ yet, the row says so.
        builder's 236, each reached through about half a micron of M2 to M5,
        and the top's trunk share fell from 96.0% to 94.9%.
      - serious
-     - Open. Two trees with fewer loads routed at 95.3% and 94.8% and lost
-       60 ps of setup, so neither was kept.
-     - ``top_signoff_r8`` (open, in the pending list)
+     - The top's leaves take up to 28 registers and the tree builder's dummy
+       loads are left out, which leaves 253 trunk loads (the specification,
+       section Trunk share). Two earlier trees with fewer loads lost 60 ps of
+       setup and were not kept.
+     - ``top_clusters_28`` and ``top_signoff_r9`` (95.8%)

@@ -1,19 +1,19 @@
 name,figure,value
 lxc,bench_lines_per_cycle,0.953
 lxc,bench_turnaround_cycles,10
-lxc,cell_area_um2,3462.41
+lxc,cell_area_um2,3436.42
 lxc,core_area_um2,185181
 lxc,die_area_um2,187083
 lxc,excepted_endpoints,422
 lxc,exceptions,10
-lxc,hold_slack_ns,0.005131
+lxc,hold_slack_ns,0.003746
 lxc,max_delays_ns,1
 lxc,period_ns,1
-lxc,power_mw,512.694
-lxc,setup_slack_ns,0.080396
+lxc,power_mw,512.4
+lxc,setup_slack_ns,0.094811
 lxc,synth_cells,12131
 lxc,timed_endpoints,23488
-lxc,wire_length_um,275416
+lxc,wire_length_um,274600
 lxc_slice,bench_lines_per_cycle,0.953
 lxc_slice,bench_turnaround_cycles,10
 lxc_slice,cell_area_um2,7200.27

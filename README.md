@@ -10,17 +10,20 @@ register ring node and the slice spines. The design is built on ASAP7 at
 
 ![Placed top: the four slices along the south edge, the format-table macros and the top logic in the strip under the notch and at the south end of the north-west quarter](runs/lxc_place.png)
 
-The block is **not signed off**. `make signoff` ran end to end from a clean
-checkout of commit f03a3e6 at 8 threads (run `make_signoff_r8`). The slice
-reads **SIGNOFF PASS**. The top reads **SIGNOFF OPEN**: it passes every check
-of `signoff` except the two rows that stand open for faults of the command
-(the drop fed at one point of each slice pin, and the DRC deck that does not
-see the tile-buffer macros' pins inside the slice), and our own stand-ins for
-those rows pass. In the clean run itself the top read SIGNOFF FAIL, only
-because its pending list still held two rows under which nothing failed any
-more; they were removed, and the same databases were judged again. Among our own scripts the trunk
-share misses at both levels (slice 94.1%, top 94.9%, against 95%); the rest
-pass. Every miss stands in `signoff/pending`.
+The block is **not signed off**. The slice reads **SIGNOFF PASS** in run
+`make_signoff_r8`, a `make signoff` from a clean checkout of commit f03a3e6,
+whose slice flow the current commit keeps unchanged. The top's clock tree
+changed after that run (leaves of up to 28 registers, no dummy loads), and
+the top that make built from the current flow on the slice's views of
+`make_signoff_r8` (run `top_signoff_r9`) reads **SIGNOFF OPEN**: it passes
+every check of `signoff` except the two rows that stand open for faults of
+the command (the drop fed at one point of each slice pin, and the DRC deck
+that does not see the tile-buffer macros' pins inside the slice), and our own
+stand-ins for those rows pass. Among our own scripts only the slice's trunk
+share misses (94.1% against 95%); the rest pass, the top's trunk share at
+95.8%. Every miss stands in `signoff/pending`. No `make signoff` from a clean
+checkout of the current flow has yet run to its end (runs `make_signoff_r9`
+and `make_signoff_r10`, below).
 
 ## Targets and results
 
@@ -30,23 +33,23 @@ they are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, SS 0.63 V 100 C, derates and uncertainty | 1.0 ns | setup +16.5 ps, extracted, every corner and mode met | `make_signoff_r8` |
-| Core clock, top | 1.0 ns | met at every corner and mode (setup +80.4 ps at SS); flat across the hierarchy +30.3 ps at SS | `make_signoff_r8` |
-| Hold at SS and FF | met | slice: worst +0.22 ps at FF; top: +5.1 ps at FF; flat 20.9 ps at SS, 2.9 ps at FF | `make_signoff_r8` |
-| Routing, DRC, LVS | clean | slice: no router markers, `drc` and `lvs` pass; top: no router markers, `lvs` and `routing` pass, `drc` fails only on M4 via pads inside the slice, where the deck does not see the tile-buffer macros' pins (a `tool:` row; our stand-in passes) | `make_signoff_r8` |
-| Ring clock, asynchronous | 100 MHz | met at the top, crossings pass | `make_signoff_r8` |
-| Max transition, data | 60 ps | none over at any corner at either level (slice worst 58.7 ps at SS) | `make_signoff_r8` |
-| Max transition, clock | 40 ps | none over at either level (slice worst 39.8 ps, top 35.2 ps, both at SS) | `make_signoff_r8` |
-| Clock trunks on M5-M6 (slice), M6-M7 (top) | at least 95% | **slice 94.1%, top 94.9%** | `make_signoff_r8` |
-| Skew across the hierarchy | 100 ps | 46.0 ps at SS, 44.7 ps at FF (flat timing, spread of the late arrivals) | `make_signoff_r8` |
-| Channel ports, ring ports | 400 ps, 4.5 ns | in the constraints, met at the top; the slice takes 0.52 ns of the channel budget | `make_signoff_r8` |
-| SLVT share | at most 32% | slice 7.2%, top 8.6% | `make_signoff_r8` |
+| Core clock, top | 1.0 ns | met at every corner and mode (setup +94.8 ps at SS); flat across the hierarchy +42.4 ps at SS | `top_signoff_r9` |
+| Hold at SS and FF | met | slice: worst +0.22 ps at FF (`make_signoff_r8`); top: +3.7 ps at FF; flat 20.9 ps at SS, 2.9 ps at FF | `top_signoff_r9` |
+| Routing, DRC, LVS | clean | slice: no router markers, `drc` and `lvs` pass (`make_signoff_r8`); top: no router markers, `lvs` and `routing` pass, `drc` fails only on M4 via pads inside the slice, where the deck does not see the tile-buffer macros' pins (a `tool:` row; our stand-in passes) | `top_signoff_r9` |
+| Ring clock, asynchronous | 100 MHz | met at the top, crossings pass | `top_signoff_r9` |
+| Max transition, data | 60 ps | none over at any corner at either level (slice worst 58.7 ps at SS) | `make_signoff_r8`, `top_signoff_r9` |
+| Max transition, clock | 40 ps | none over at either level (slice worst 39.8 ps, top 37.7 ps, both at SS) | `make_signoff_r8`, `top_signoff_r9` |
+| Clock trunks on M5-M6 (slice), M6-M7 (top) | at least 95% | **slice 94.1%**, top 95.8% | `make_signoff_r8`, `top_signoff_r9` |
+| Skew across the hierarchy | 100 ps | 48.9 ps at SS, 47.0 ps at FF (flat timing, spread of the late arrivals) | `top_signoff_r9` |
+| Channel ports, ring ports | 400 ps, 4.5 ns | in the constraints, met at the top; the slice takes 0.52 ns of the channel budget | `top_signoff_r9` |
+| SLVT share | at most 32% | slice 7.2%, top 8.6% | `make_signoff_r8`, `top_signoff_r9` |
 | Slice utilization | 52% within 2 points | 52.8% routed, 114.0 x 153.4 um | `make_signoff_r8` |
 | Channels between slices | at most 12 um | 10.08, 9.94 and 10.08 um | `make_signoff_r8` |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.37% VDD, 0.32% VSS; top 4.25% and 5.00% in `signoff`, which feeds each slice pin at one point, and 1.17% VDD, 1.32% VSS in our own analysis with the pins cut at the slice's straps | `make_signoff_r8` |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.37% VDD, 0.32% VSS (`make_signoff_r8`); top 4.25% and 5.00% in `signoff`, which feeds each slice pin at one point, and 1.11% VDD, 1.31% VSS in our own analysis with the pins cut at the slice's straps | `top_signoff_r9` |
 | Tile turnaround | at most 11 cycles | 10 cycles | bench `turnaround` |
 | Throughput, 24-cycle read latency | at least 0.92 lines per cycle | 0.953 | bench `workload` |
 | Cells, synthesis | planned 36,500 a slice, 12,500 top | 36,235 a slice, 12,131 top | `make_signoff_r8` |
-| Cells as placed | about 122,000 in all (first estimate) | 51,926 a slice and 25,357 in the top, 233,061 in all; after routing and the ECO 54,090 a slice and 29,767 in the top, 246,127 in all (fill, decap and taps left out); 66 macros | `make_signoff_r8` |
+| Cells as placed | about 122,000 in all (first estimate) | 51,926 a slice and 25,357 in the top, 233,061 in all; after routing and the ECO 54,090 a slice and 29,589 in the top, 245,949 in all (fill, decap and taps left out); 66 macros | `make_signoff_r8`, `top_signoff_r9` |
 
 The slice is about twice the first estimate of 27,000 cells. Synthesis
 already gives 36,235 (6,310 flip-flops, and the crossbar's and rotator's
@@ -55,7 +58,7 @@ buffers for the slew limit, the port buffers and the hold cells at the
 channel inputs.
 
 The top's die is 529.7 x 353.2 um less its notch (run `top_route_strip15`),
-and `signoff` puts the top's power at 512 mW, 124 mW of it in each slice.
+and `signoff` puts the top's power at 512 mW, 124 mW of it in each slice (run `top_signoff_r9`).
 
 ## RTL freeze
 
@@ -74,9 +77,9 @@ testbench, coverage and mutants, checks the generated long-life set-up,
 synthesises and places the slice and synthesises the top, runs
 `signoff --early` on both, the floorplan and scan check of the placed slice,
 the scan shift simulation of its chains and the four-state reset simulation,
-each check also on a damaged input that it must refuse. It took 22.2 minutes
-from a clean checkout of commit af51943 with an empty HOME on 8 threads,
-beside an ECO run of the top (19.1 minutes alone, commit 1aa1ab7).
+each check also on a damaged input that it must refuse. It took 25.5 minutes
+from a clean checkout of commit 94bfed2 with an empty HOME on 8 threads,
+beside a `make signoff` run (19.1 minutes alone, commit 1aa1ab7).
 
 `make signoff` builds every level to GDS through the clock tree, routing and
 the ECO stage, writes the hand-off views (`make handoff`, below), runs
@@ -93,7 +96,8 @@ chain on the final databases and the four-state reset simulation. It fails
 unless `signoff` gives SIGNOFF PASS at both levels and every script
 passes. It takes hours and runs outside CI. From a clean checkout of
 commit f03a3e6 it ran end to end in 3 hours 53 minutes on 8 threads (run
-`make_signoff_r8`, below). The ECO stage ends at both levels with a step that repairs the
+`make_signoff_r8`, below). Each level's verdict and figures go into
+`runs/signoff.csv`. The ECO stage ends at both levels with a step that repairs the
 drivers of the nets left near the slew limits on the extracted wires
 (`flow/eco_slew.tcl`: the SLVT twin first, which keeps its wires, then
 larger sizes, a copy of a buffer that misses at every size, and a buffer
@@ -141,54 +145,55 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 kit under
 
 Release 1.0 is not cut. It waits for closure: a `make signoff` from a clean
 checkout that passes at both levels with every own script passing, or with
-only `tool:` rows left open, each with its stand-in passing. The trunk
-shares still miss at both levels.
+only `tool:` rows left open, each with its stand-in passing. The slice's
+trunk share still misses, and the current flow has not yet had a clean
+`make signoff` run to its end.
 
-The candidate is commit f03a3e6. Later commits change only documents, run
-records and the pending list, and leave every flow, constraint and RTL file
-as it was. From a clean clone of f03a3e6, `make THREADS=8 signoff` ran end to
-end in 3 hours 53 minutes (run `make_signoff_r8`), beside other flow runs on the same
-machine, and ended with
+The last run that went end to end is `make_signoff_r8`, from a clean clone of
+commit f03a3e6, in 3 hours 53 minutes at 8 threads. Its slice is that of the
+current flow: the slice's flow files have not changed since, and its
+databases and views came out byte for byte those of run `slice_signoff_r7`
+(the GDS differs only in its structures' dates).
 
-    make signoff: failed: signoff-lxc own-checks
+| Step | Run | Verdict |
+|---|---|---|
+| `signoff` on `lxc_slice` | `make_signoff_r8` | SIGNOFF PASS (28 passed) |
+| `signoff run --release`, `lxc_slice` | `make_signoff_r8` | SIGNOFF PASS (28 passed) |
+| `signoff` on `lxc`, current tree, built by make in a checkout of its own (tree at 4 threads, routing and ECO at 8) on the slice's views of `make_signoff_r8` | `top_signoff_r9` | SIGNOFF OPEN: only `ir` and `drc` open, on their `tool:` rows; 26 checks pass |
+| own scripts, both levels, on those databases | `make_signoff_r8`, `top_signoff_r9` | trunk share fails in the slice (94.1%); the top's trunk share (95.8%), clock slew, SLVT share, floorplan figures, flat timing and skew, our drop (1.11%, 1.31%) and the DRC stand-in (2,884 of 2,884 markers) pass |
+| scan shift on the final databases | `make_signoff_r8`, `top_signoff_r9` | pass, 8 chains in the slice and 5 at the top |
+| four-state reset simulation | `make_signoff_r8` | pass |
 
-| Step | Verdict |
-|---|---|
-| `signoff` on `lxc_slice` | SIGNOFF PASS (28 passed) |
-| `signoff` on `lxc` | SIGNOFF FAIL: only the pending list's two electrical rows, under which nothing fails any more; `ir` and `drc` open on their `tool:` rows |
-| `signoff` on `lxc`, on the same databases with the pending list of commit 50ecd65, recorded | SIGNOFF OPEN: `ir` and `drc` open on their `tool:` rows, everything else passes |
-| own scripts | trunk share fails at both levels (94.1%, 94.9%); clock slew, SLVT share, floorplan figures, flat timing and skew, our drop (1.17%, 1.32%) and the DRC stand-in (2,884 of 2,884 markers) pass |
-| scan shift, both levels, on the final databases | pass, 8 chains in the slice and 5 at the top |
-| four-state reset simulation | pass |
-| `signoff run --release`, `lxc_slice` | SIGNOFF PASS (28 passed) |
-| `signoff run --release`, `lxc` | SIGNOFF FAIL on `ir` and `drc`, the two `tool:` rows, since the release bars allow no open item; 27 checks pass |
-
-The slice's databases and views came out byte for byte those of run
-`slice_signoff_r7` (the GDS differs only in its structures' dates), and the
-top's final DEF byte for byte that of run `top_signoff_r8`, which make built
-at 8 threads in a checkout of its own.
+Two clean runs of later commits did not reach their end. Run
+`make_signoff_r9` (commit 94bfed2, slice leaves of 24) routed the slice at
+94.99% on M5 and M6 and was stopped in the slice's ECO with 180 router
+markers, so the slice's tree went back to that of `make_signoff_r8`. Run
+`make_signoff_r10` (commit 8d8b159, the current flow) R10PLACEHOLDER
 
 ## Open items
 
-- The trunk shares: slice 94.1% and top 94.9%, against 95%. Each trunk load's
-  M1 input pin is reached through about half a micron of M2 to M5 (0.39 um a
-  load over the slice's 441 loads, 0.53 um over the top's 301), so the share
-  follows the number of loads. The top's rebuilt register tree has 65 more
-  loads than the tree builder's had (96.0% in run `top_signoff_r7`), and two
-  trees with fewer loads did not hold a margin (run `top_signoff_r8`). The
-  slice would need about 70 loads fewer at its present wire, for example
-  larger leaf clusters, which its 39.8 ps clock slew leaves little room for.
+- The slice's trunk share: 94.1% against 95%. Each trunk load's M1 input
+  pin is reached through about 0.4 um of M2 to M4, so the share follows the
+  number of loads, and most loads are leaf-cluster buffers. Leaves of 24
+  registers cut the loads from 440 to 363 and routed at 94.99%, but the
+  slice's ECO then left router markers; at 26 and 28 the route stage's global
+  route overflowed (run records `trunk_clusters` and `make_signoff_r9`).
+- A clean `make signoff` of the current flow, run to its end.
 - `tool:` rows in `signoff/pending`: the top's drop, where `signoff` feeds
   each slice pin at one point, and the top's DRC on the slice's via pads over
   the tile-buffer macros, whose pins the deck does not see inside the slice's
-  GDS. Both were tried again with `signoff` 1.6d in run `make_signoff_r8`,
-  with the same figures. Our own drop analysis (`make ir-spread-lxc`) and
-  `make drc-standin-lxc` stand in for them and pass.
+  GDS. Both were tried again with `signoff` 1.6d on the databases of run
+  `make_signoff_r8` (run record `top_tool_rows_retry`) and in run
+  `top_signoff_r9`, with the same kind of result. Our own drop analysis
+  (`make ir-spread-lxc`) and `make drc-standin-lxc` stand in for them and
+  pass.
 - The top's Liberty views give a `core_clk` clock-tree path whose minimum lies
-  above its maximum (478.7 and 312.5 ps at SS), so they carry no usable
-  insertion delay; the integration notes give it from flat timing.
+  above its maximum (478.7 and 312.5 ps at SS in run `make_signoff_r8`), so
+  they carry no usable insertion delay; the integration notes give it from
+  flat timing. Not traced.
 - The surviving mutants and the checks not yet run are listed in the
   verification notes.
 
-The results and open items above describe the flow of commit f03a3e6 (run
-`make_signoff_r8`).
+The slice's results above describe the flow of commit f03a3e6 (run
+`make_signoff_r8`), and the top's the flow of commit 8d8b159 (run
+`top_signoff_r9`).
