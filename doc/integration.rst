@@ -8,8 +8,12 @@ management ring and to the chip's bumps. The ports, registers and reset rules
 are in the Interface document, and the floorplan, clock and power grid are
 derived in the specification.
 
-The figures below come from run ``make_signoff_r8``, a ``make signoff`` from
-a clean checkout of commit f03a3e6. The timing, clock and power figures are
+The slice's figures below come from run ``make_signoff_r8``, a ``make
+signoff`` from a clean checkout of commit f03a3e6, whose slice flow is the
+current one. The top's clock tree changed after that run, and the top's
+figures that the tree moves (clocks, timing, drop, the views) come from run
+``top_signoff_r9``, the top that make built from the current flow on the
+slice's views of ``make_signoff_r8``. The timing, clock and power figures are
 estimates (see SRAM views), and the block is not signed off (see Status).
 
 Outline and pins
@@ -149,16 +153,16 @@ and FF only.
      - Run
    * - ``core_clk`` of ``lxc``
      - flat, 28,055 clock pins of both levels
-     - 460.9 to 589.8 ps
+     - 458.2 to 589.3 ps
      - not run
-     - 282.2 to 376.3 ps
-     - ``make_signoff_r8``
+     - 279.9 to 375.8 ps
+     - ``top_signoff_r9``
    * - ``ring_clk`` of ``lxc``
      - flat, 283 ring-domain registers
-     - 129.4 to 165.9 ps
+     - 125.9 to 163.7 ps
      - not run
-     - 77.4 to 99.9 ps
-     - ``make_signoff_r8``
+     - 75.9 to 98.7 ps
+     - ``top_signoff_r9``
    * - ``core_clk`` of ``lxc_slice``
      - Liberty view
      - 178.8 to 216.6 ps
@@ -357,7 +361,7 @@ them run again.
 
 The bumps are those of the floorplan of run ``make_signoff_r8``. Under the
 workload ``signoff`` puts the block at 512 mW, 124 mW of it in each slice
-(runs ``make_signoff_r8`` and ``make_signoff_r8``).
+(runs ``top_signoff_r9`` and ``make_signoff_r8``).
 
 The static drop limit is 2% per rail, measured from the bumps across both
 levels. We share it as 1.5% in the top's grid and 0.5% in each slice's,
@@ -390,13 +394,13 @@ supply.
      - ``signoff``, ``ir``, one point per slice pin (open)
      - 4.25% at ``u_slice1``
      - 5.00% at ``u_slice3``
-     - ``make_signoff_r8``
+     - ``top_signoff_r9``
    * - ``lxc``
      - 1.5%
      - ours, slice pins cut at the straps
-     - 1.17% at (311.6, 162.8) um
-     - 1.32% at (322.7, 163.1) um
-     - ``make_signoff_r8``
+     - 1.11% at (311.6, 162.8) um
+     - 1.31% at (317.0, 164.2) um
+     - ``top_signoff_r9``
 
 With our analysis the worst figures of the two levels add up to 1.54% on
 ``VDD`` and 1.64% on ``VSS``.
@@ -488,8 +492,8 @@ Where ``NO_ECO`` names a level, its final views are copies of the routed ones.
        with the tree built
      - ``flow/handoff.tcl`` (``write_sdc``)
 
-Both levels' views of run ``make_signoff_r8`` were written from their final
-databases.
+The slice's views of run ``make_signoff_r8`` and the top's of run
+``top_signoff_r9`` were written from their final databases.
 
 Note the following when the views are used at the chip:
 
@@ -499,18 +503,18 @@ Note the following when the views are used at the chip:
   through the slice's own view, and each ring port against ``ring_clk``.
 * In the hand-off SDC each port budget is referenced to one register clock
   pin at the clock's mean arrival
-  (``g_channel[1].u_job_sequencer.waiting_job[57]$_DFFE_PP_/CLK`` for
-  ``core_clk`` and ``u_ring_node.start_addr[11]$_DFFE_PP_/CLK`` for
-  ``ring_clk`` in run ``make_signoff_r8``), so these files time ``lxc`` with
-  its own netlist.
+  (``u_spine2.job_data[3]$_DFF_P_/CLK`` for ``core_clk`` and
+  ``u_ring_node.start_addr[0]$_DFFE_PP_/CLK`` for ``ring_clk`` in run
+  ``top_signoff_r9``), so these files time ``lxc`` with its own netlist.
 
 Status
 ------
 
 The slice passes ``signoff`` in full. The top passes every check of
 ``signoff`` but the drop and one DRC rule, both open as faults of the
-command, with our own stand-ins passing. The trunk shares miss at both
-levels. The README, section Open items, lists every open item.
+command, with our own stand-ins passing. The slice's trunk share misses
+(94.1%), and the top's passes (95.8%). The README, section Open items, lists
+every open item.
 
 .. list-table::
    :header-rows: 1
@@ -525,20 +529,20 @@ levels. The README, section Open items, lists every open item.
      - +0.22 ps at FF
      - ``make_signoff_r8``
    * - Worst setup slack of the top at SS
-     - +80.4 ps
-     - ``make_signoff_r8``
+     - +94.8 ps
+     - ``top_signoff_r9``
    * - Worst hold slack of the top
-     - +5.1 ps at FF
-     - ``make_signoff_r8``
+     - +3.7 ps at FF
+     - ``top_signoff_r9``
    * - Flat timing across both levels, setup at SS
-     - +30.3 ps
-     - ``make_signoff_r8``
+     - +42.4 ps
+     - ``top_signoff_r9``
    * - Flat timing across both levels, hold at FF
      - +2.9 ps
-     - ``make_signoff_r8``
+     - ``top_signoff_r9``
    * - Skew across the hierarchy, late arrivals at SS
-     - 46.0 ps
-     - ``make_signoff_r8``
+     - 48.9 ps
+     - ``top_signoff_r9``
 
 The open items that bear on integration:
 
