@@ -138,9 +138,13 @@ from our flat timing of both levels with their extracted parasitics and the
 derates in force, from the earliest early arrival to the latest late arrival
 over every register and macro clock pin. The slice's own Liberty views give
 the slice's tree alone. The top's views carry a ``core_clk`` clock-tree path
-whose minimum lies above its maximum (478.7 and 312.5 ps at SS), so it is not
-an insertion delay and must not be used as one. The flat timing runs at SS
-and FF only.
+whose minimum lies above its maximum for the rising edge (475.8 and 312.1 ps
+at SS, 291.7 and 196.5 ps at FF, run ``top_signoff_r9``), so it is not an
+insertion delay and must not be used as one. The maximum matches the arrival
+at the slices' clock pins and the minimum the top's earliest registers, so
+the view writer appears to end one path at the slices' pins and the other at
+registers. We compared the figures only, and did not trace the writer. The
+flat timing runs at SS and FF only.
 
 .. list-table::
    :header-rows: 1

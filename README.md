@@ -188,9 +188,10 @@ markers, so the slice's tree went back to that of `make_signoff_r8`. Run
   (`make ir-spread-lxc`) and `make drc-standin-lxc` stand in for them and
   pass.
 - The top's Liberty views give a `core_clk` clock-tree path whose minimum lies
-  above its maximum (478.7 and 312.5 ps at SS in run `make_signoff_r8`), so
+  above its maximum (475.8 and 312.1 ps at SS in run `top_signoff_r9`), so
   they carry no usable insertion delay; the integration notes give it from
-  flat timing. Not traced.
+  flat timing. The maximum matches the arrival at the slices' clock pins and
+  the minimum the top's earliest registers; the view writer was not traced.
 - The surviving mutants and the checks not yet run are listed in the
   verification notes.
 
