@@ -91,3 +91,6 @@ slice_clusters_24,ECO slew step (trunk 95.1%; the reroute step stopped by hand),
 top_clusters_28,ECO (trunk 95.8%; on the slice views of make_signoff_r8),94.8,0.0,3.7,0,0,3436
 slice_clusters_26,global route (stopped: congestion in the incremental route after the second setup repair),1.7,0.0,,,,
 make_signoff_r9 (lxc_slice),ECO reroute (stopped by hand: 180 router markers after two rounds; trunk 94.99% routed),32.1,0.0,3.6,0,180,7208
+top_signoff_r9,sign-off (SIGNOFF OPEN: ir and drc open on tool rows; trunk 95.8%),94.8,0.0,3.7,0,0,3436
+make_signoff_r10 (lxc_slice),sign-off (SIGNOFF PASS; databases as make_signoff_r8),16.5,0.0,0.2,0,0,7200
+make_signoff_r10 (lxc),detailed route (stopped by hand before the ECO; routed DEF as top_signoff_r9),74.1,0.0,-0.1,0,0,3420

@@ -168,7 +168,7 @@ Two clean runs of later commits did not reach their end. Run
 `make_signoff_r9` (commit 94bfed2, slice leaves of 24) routed the slice at
 94.99% on M5 and M6 and was stopped in the slice's ECO with 180 router
 markers, so the slice's tree went back to that of `make_signoff_r8`. Run
-`make_signoff_r10` (commit 8d8b159, the current flow) R10PLACEHOLDER
+`make_signoff_r10` (commit 8d8b159, the current flow) rebuilt the slice byte for byte as in `make_signoff_r8` and judged it SIGNOFF PASS, and routed the top byte for byte as in `top_signoff_r9`; it was stopped at the start of the top's ECO when this work was landed (run record `make_signoff_r10`).
 
 ## Open items
 
@@ -184,7 +184,7 @@ markers, so the slice's tree went back to that of `make_signoff_r8`. Run
   the tile-buffer macros, whose pins the deck does not see inside the slice's
   GDS. Both were tried again with `signoff` 1.6d on the databases of run
   `make_signoff_r8` (run record `top_tool_rows_retry`) and in run
-  `top_signoff_r9`, with the same kind of result. Our own drop analysis
+  `top_signoff_r9`, with the same figures. Our own drop analysis
   (`make ir-spread-lxc`) and `make drc-standin-lxc` stand in for them and
   pass.
 - The top's Liberty views give a `core_clk` clock-tree path whose minimum lies
