@@ -8,9 +8,9 @@ folder of its own with an empty ``build/``::
 
     make THREADS=8 signoff
 
-It was started at 05:52 and stopped by hand at 08:08, when the session's
-work was landed, at the start of the top's ECO. Up to there every step was run by
-make.
+It was started at 05:52 and stopped by hand at 08:08, at the start of the
+top's ECO, so that the work could be landed. Up to there every step was run
+by make.
 
 The slice
 ---------

@@ -79,5 +79,5 @@ Outcome
 A slice that ends with router markers fails sign-off, so the slice's tree
 went back to that of run ``make_signoff_r8`` (commit 8d8b159), and its trunk
 share stays open at 94.1%. The top keeps its leaves of 28 without dummy
-loads. We did not find out in this session why the slice's ECO routing
-fares worse under the new tree.
+loads. We have not yet found out why the slice's ECO routing fares worse
+under the new tree.

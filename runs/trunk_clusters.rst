@@ -89,8 +89,8 @@ trunk rule on ``clknet_5_0_0_core_clk`` and stopped::
     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
 Since the repair added a single buffer here, it is not the repair's buffers
-that overflow the slice's global routes. We did not find the cause in this
-session, and 24 is the largest cluster size at which the slice has routed.
+that overflow the slice's global routes. We have not found the cause yet,
+and 24 is the largest cluster size at which the slice has routed.
 
 The other two routed:
 

@@ -168,7 +168,10 @@ Two clean runs of later commits did not reach their end. Run
 `make_signoff_r9` (commit 94bfed2, slice leaves of 24) routed the slice at
 94.99% on M5 and M6 and was stopped in the slice's ECO with 180 router
 markers, so the slice's tree went back to that of `make_signoff_r8`. Run
-`make_signoff_r10` (commit 8d8b159, the current flow) rebuilt the slice byte for byte as in `make_signoff_r8` and judged it SIGNOFF PASS, and routed the top byte for byte as in `top_signoff_r9`; it was stopped at the start of the top's ECO when this work was landed (run record `make_signoff_r10`).
+`make_signoff_r10` (commit 8d8b159, the current flow) rebuilt the slice byte
+for byte as in `make_signoff_r8` and judged it SIGNOFF PASS, and routed the
+top byte for byte as in `top_signoff_r9`. It was stopped by hand at the start
+of the top's ECO (run record `make_signoff_r10`).
 
 ## Open items
 
