@@ -75,9 +75,9 @@ yet, the row says so.
      - Both clocks run at 100 MHz in ``shift``, and the ring domain has its
        own chain timed on ``ring_clk``.
      - Shift-mode constraints, and the scan shift simulation
-       (``make scan-shift-lxc_slice scan-shift-lxc``), which passes through all
-       8 slice chains and the top's 5 chains, the ring chain on ``ring_clk``,
-       on the placed databases.
+       (``make scan-shift-lxc_slice scan-shift-lxc``), which passes on the
+       placed databases through all 8 slice chains and the top's 5 chains,
+       the ring chain on ``ring_clk`` among them.
    * - 9
      - One source point per bump on a shared 40 um grid gives about 4% of
        static drop at the top.
@@ -132,8 +132,8 @@ yet, the row says so.
      - With ``ch_rd_ready`` always high, read data arriving while a drain
        holds ``ch_wr_valid`` high makes both ports transfer in one cycle.
      - serious
-     - A direction register: ``ch_rd_ready`` low during write bursts, and the
-       controller takes write data while it holds read data.
+     - A direction register holds ``ch_rd_ready`` low during write bursts,
+       and the controller takes write data while it holds read data.
      - Protocol check in every run, ``backpressure``
    * - 17
      - A queued job requests reads of lines that the previous job has not yet
@@ -176,7 +176,7 @@ yet, the row says so.
      - The slice takes 0.52 ns in and out on ``ch_*``, and the top keeps
        120 ps for its port buffer, its tree's derate and the clock offset.
        The ready pin enters at the middle of the write-data span.
-     - ``slice_onehot_pins``; flat timing across the hierarchy (run
+     - ``slice_onehot_pins``, and flat timing across the hierarchy (run
        ``top_signoff_r7``)
    * - 23
      - Trunk wires at twice the kit's width break the rectangle-only rule
@@ -185,8 +185,8 @@ yet, the row says so.
      - Trunk wires keep twice the kit's spacing at the kit's width.
      - ``slice_route_rect_only``. The slice routes with no markers under this
        rule, and the trunk-layer report finds every trunk net under it, but
-       only 94.1% of its wire on M5 and M6 (run ``make_signoff_r8``; open in
-       the pending list).
+       only 94.1% of its wire on M5 and M6 (run ``make_signoff_r8``). The
+       share is open in the pending list.
    * - 24
      - Each tile-buffer macro draws about 10 mA through its M4 supply stripes,
        and the core straps every 5.4 um crossed it once or twice, so the
@@ -194,8 +194,8 @@ yet, the row says so.
      - serious
      - M5 straps every 0.96 um over each macro, and a strap pair beside each
        macro column along the macro rows for the pin channels' rails.
-     - ``slice_power_grid``; the drop check passes at 0.37% and 0.32%
-       (run ``slice_signoff_regrid``)
+     - ``slice_power_grid``. The drop check passes at 0.37% and 0.32%
+       (run ``slice_signoff_regrid``).
    * - 25
      - The hold cells at the channel inputs drive long wires to their input
        buffers, and 235 pins break the 60 ps limit at SS. Buffering them on
@@ -206,9 +206,9 @@ yet, the row says so.
        register, with an HB2xp67 after it where hold is still short. Hold
        repair then adds the rest. The corner's chain cells fell from about
        1,700 to 666, and the SS misses from 212 to 46 pins.
-     - ``slice_signoff_regrid``, ``slice_signoff_r4``; the ECO's slew step
+     - ``slice_signoff_regrid``, ``slice_signoff_r4``. The ECO's slew step
        (row 32) repaired the rest, and no data pin is over 60 ps at any corner
-       (``slice_signoff_r6``, ``slice_signoff_r7``)
+       (``slice_signoff_r6``, ``slice_signoff_r7``).
    * - 26
      - The top's M8 and M9 mesh of 1.6 um straps every 40 um drops 6% at the
        top's own cells between the slices, which draw about 7 W/mm2 through
@@ -231,8 +231,8 @@ yet, the row says so.
      - serious
      - The ECO leaves the taps locked and holds the clock tree. Holding every
        other cell as well left the detailed router far from closing.
-     - ``top_route_strip15``; the placement check passes in
-       ``top_signoff_grid``
+     - ``top_route_strip15``. The placement check passes in
+       ``top_signoff_grid``.
    * - 29
      - Sign-off times the scan inputs against the shift mode's own reference
        register, and the flow against the functional one. After a 5 ps
@@ -260,25 +260,26 @@ yet, the row says so.
      - ``top_signoff_r5``
    * - 32
      - The route stage repairs slew on estimated wires, and the routed
-       slews came out higher: in the slice 77 pins over 60 ps at SS on five
-       nets (69 ps on the ``ch_wr_ready`` enable net, one BUFx24 into 49
-       gates) and four leaf buffer inputs over 40 ps on one tree net; at
-       the top, 15 pins on six BUFx2 repeaters in the strip under the notch.
-       The slice's own repair round on the routed database added buffers
-       across its crowded bands until the router stopped.
+       slews came out higher. In the slice 77 pins were over 60 ps at SS on
+       five nets (69 ps on the ``ch_wr_ready`` enable net, one BUFx24 into 49
+       gates), and four leaf buffer inputs were over 40 ps on one tree net.
+       At the top 15 pins were over the limit, on six BUFx2 repeaters in the
+       strip under the notch. The slice's repair round on the routed
+       database added buffers across its crowded bands until the router
+       stopped.
      - serious
      - A last ECO step at both levels takes each net near the limits and
        repairs its driver on the extracted wires: the same cell in SLVT
        first, which keeps its outline and wires, then a larger buffer, and
        for a buffer that misses at every size a copy of itself that takes
-       the far half of the loads. Resized and new cells alone move, with a
-       free site either side; the step and the reroute of router markers
-       run twice, since rerouted nets can come out longer.
+       the far half of the loads. Only resized and new cells move, each with
+       a free site on either side. The step and the reroute of router
+       markers run twice, because rerouted nets can come out longer.
      - ``slice_signoff_r6``, ``top_signoff_r6``
    * - 33
      - The ECO's detailed route stops with DRT-1231 (a pin without access
        point) on a register that no edit touched, in the slice 80 um from
-       every change, also after the register's own nets lost their wires.
+       every change, also after the register's nets lost their wires.
      - minor
      - Each further attempt frees a wider patch around the register named
        (its neighbours' signal nets, then those within 1.5 um and 3 um). One

@@ -5,8 +5,8 @@ Balcarce-LXC converts 576-bit memory lines between record layout (array of
 structures) and column layout (structure of arrays) for the four DDR5 channels
 of a CXL memory expander. Software describes a conversion as a job on one
 channel, and the slice of that channel reads the source lines, converts them
-tile by tile and writes the result lines. This document gives what is seen at
-the ports and registers of the top ``lxc`` and of the slice ``lxc_slice``.
+tile by tile and writes the result lines. The ports and registers below are
+those of the top ``lxc`` and of the slice ``lxc_slice``.
 
 Clocks and resets
 -----------------
@@ -131,13 +131,13 @@ lane ``l`` is data half ``l mod 2`` of word ``l/2`` (lane ``2e`` is
 Error correcting code
 ~~~~~~~~~~~~~~~~~~~~~
 
-The code is a Hsiao code. Each data bit ``j`` has a column, a set of check
-bit numbers: for ``j`` = 0 to 55 the ``j``-th three-element subset of
-{0, ..., 7} in lexicographic order ({0,1,2}, {0,1,3}, ..., {5,6,7}), and for
-``j`` = 56 to 63 the ``(j-56)``-th five-element subset in lexicographic order
-({0,1,2,3,4}, {0,1,2,3,5}, {0,1,2,3,6}, {0,1,2,3,7}, {0,1,2,4,5},
-{0,1,2,4,6}, {0,1,2,4,7}, {0,1,2,5,6}). Check bit ``i`` is the exclusive OR of
-the data bits whose columns contain ``i``.
+The code is a Hsiao code. Each data bit ``j`` has a column, which is a set of
+check bit numbers. For ``j`` = 0 to 55 the column is the ``j``-th
+three-element subset of {0, ..., 7} in lexicographic order ({0,1,2}, {0,1,3},
+..., {5,6,7}), and for ``j`` = 56 to 63 it is the ``(j-56)``-th five-element
+subset in lexicographic order ({0,1,2,3,4}, {0,1,2,3,5}, {0,1,2,3,6},
+{0,1,2,3,7}, {0,1,2,4,5}, {0,1,2,4,6}, {0,1,2,4,7}, {0,1,2,5,6}). Check bit
+``i`` is the exclusive OR of the data bits whose columns contain ``i``.
 
 On an incoming line each word's syndrome ``s`` is the received check byte
 XOR the check byte computed from the received data.
@@ -326,13 +326,13 @@ The ring has no flow control. A flit is sampled at each rising edge of
      - Chosen by the requester and returned in the response.
 
 This block is node 1. It takes every request flit (kind 0 or 1) whose
-``node`` is 1. Every other flit is forwarded unchanged: a flit sampled at
-edge ``k`` is on ``ring_out`` from edge ``k+1`` to edge ``k+2``. A response carries kind 2, node 1, the
-request's tag and address, the read data (zero for a write) and the error
-bit. The node sends its response in the first ring cycle in which it has no
-flit to forward.
+``node`` is 1. Every other flit is forwarded unchanged. A flit sampled at
+edge ``k`` is on ``ring_out`` from edge ``k+1`` to edge ``k+2``. A response
+carries kind 2, node 1, the request's tag and address, the read data (zero for
+a write) and the error bit. The node sends its response in the first ring
+cycle in which it has no flit to forward.
 
-The management block keeps at most one access to this node outstanding: it
+The management block keeps at most one access to this node outstanding. It
 sends the next request only after the response to the previous one has
 returned, or after a ring reset and its quiet time. A request to this node
 that arrives while an access is outstanding is discarded without a response.
@@ -441,18 +441,18 @@ Job push
 A push reads the format entry at that moment and queues the job with a copy of
 it, so a later write to the entry never changes a queued job. A job stays in
 the queue until the slice begins reading its last tile, so a long job that is
-running still counts as one of the two. A push is
-refused with an error response, and nothing is queued, when the channel's
-queue already holds two jobs, the entry is not valid, ``N`` is zero, the
-format has no present field, or the format has 8-byte fields and some present
-field's two lane numbers have equal bit 0. Busy is set from a push until the channel's last queued job has
+running still counts as one of the two. A push is refused with an error
+response, and nothing is queued, when the channel's queue already holds two
+jobs, the entry is not valid, ``N`` is zero, the format has no present field,
+or the format has 8-byte fields and some present field's two lane numbers have
+equal bit 0. Busy is set from a push until the channel's last queued job has
 completed. A job completes when its last write data line has been transferred.
 It completes with an error when any line that it read had an uncorrectable
 word, or any line that it wrote had a word that failed the tile buffer
 check.
 
 Because ring accesses are served one at a time, a format write and a push
-that uses the entry never meet: each sees the other's effect in ring order.
+that uses the entry never meet. Each sees the other's effect in ring order.
 
 Slice links
 -----------
@@ -601,8 +601,7 @@ one direction moves at least 0.92 lines per cycle per channel.
 
 For a full tile on an otherwise idle slice whose write requests have all been
 taken, the first outgoing line is transferred 10 cycles after the last
-incoming line, when ``ch_wr_ready`` is high (the specification's limit is
-11).
+incoming line, when ``ch_wr_ready`` is high (the required limit is 11).
 
 A write burst carries one tile or two. Take the first cycle of a burst, in
 which ``ch_wr_valid`` rises and ``ch_rd_ready`` falls, as cycle 0, and let

@@ -7,7 +7,7 @@ channel and turns 16 record lines into 16 column lines, or back again. The top
 (``lxc``) holds the four slices, the job sequencer, the format table, the
 register ring node and the slice spines. The design is built on ASAP7 at
 1.0 GHz for a ten-year service grade. What is seen at the ports and registers
-is given in the Interface document, which this specification does not repeat.
+is given in the Interface document.
 
 Slice
 -----
@@ -110,9 +110,9 @@ bit twice. The other 8 bits are written as zero. A word whose incoming ECC
 word was uncorrectable carries the poison bit from ingress on. At the output a
 word whose parity or poison copies disagree is poisoned and counted. Each ECC
 word that holds a poisoned half is encoded from its data with check bits 0 and
-1 inverted, so any decoder downstream sees the even-weight syndrome ``0x03``.
-A fixed check byte would not do this, since many data words would then decode
-clean or be miscorrected.
+1 inverted, as given in the Interface under Error correcting code. A fixed
+check byte would not do, since many data words would then decode clean or be
+miscorrected.
 
 Pipeline and tile turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,10 +160,10 @@ last incoming line is transferred on ``ch_rd``.
      - transfer
      - first ``ch_wr`` transfer
 
-The turnaround is 10 cycles against the specification's limit of 11. The spare
-cycle may go to ingress or merge only. The read at edge 5 never meets the
-write of edge 4 on one address, because the last line's words all land at
-edge 4 and the first read follows one edge later.
+The turnaround is 10 cycles against the required 11. The spare cycle may go
+to ingress or merge only. The read at edge 5 never meets the write of edge 4
+on one address, because the last line's words all land at edge 4 and the
+first read follows one edge later.
 
 Direction and flow control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,7 +187,7 @@ from flip-flops.
 * A job's first read request waits until every write request of the previous
   job on that channel has been taken.
 
-The earlier form of this plan kept ``ch_rd_ready`` high at all times. With read
+An earlier form of the design kept ``ch_rd_ready`` high at all times. With read
 data arriving while a drain holds ``ch_wr_valid`` high, both ports would then
 transfer in one cycle. The burst rule above removes that case, and the
 requirement that the controller takes write data while it holds read data
@@ -213,14 +213,14 @@ went out from cycle -21 and return from cycle 3, and the second half's reads
 return from cycle 19 to 35. The first tile then drains from cycle 36 and the
 second to cycle 68, so 64 lines move in 68 cycles, 0.94 lines per cycle.
 Start-up and the last drain take about 60 cycles in all, so a run of 64 full
-tiles per slice comes to about 0.93. The specification requires 0.92 with a
-24-cycle latency. The figure falls below 0.92 once the latency passes about
+tiles per slice comes to about 0.93. The Interface requires 0.92 at this
+latency. The figure falls below 0.92 once the latency passes about
 43 cycles, since the reads of a freed half then no longer return within the
 other half's drain.
 
 The workload run does not pair the tiles this way. A burst starts while the
-other half's reads are still outstanding, so each tile drains in a burst of
-its own (in 252 of the run's 256 bursts reads were waiting at the controller),
+other half's reads are still outstanding, so each tile drains in a separate
+burst (in 252 of the run's 256 bursts reads were waiting at the controller),
 and no tile joins a running burst. The run measures 0.953 lines per cycle
 (``FIGURE lines_per_cycle``), above the estimate.
 
@@ -271,19 +271,20 @@ crosses a clock domain. Every crossing between the two clocks is a two-flop
 synchroniser or data held stable under a synchronised handshake, bounded by a
 1.0 ns maximum delay.
 
-ASAP7's scan flip-flops have no asynchronous reset, so every flip-flop resets
-synchronously. Each asynchronous reset enters its domain through a
-synchroniser of two plain flip-flops. The core reset then passes two pipeline
-stages in each spine to its slice and two in the top's own logic, so every
-core-domain register leaves reset at the same edge.
+The ASAP7 scan flip-flops have no asynchronous reset, and all flip-flops
+therefore reset synchronously. Each asynchronous reset enters its domain
+through a synchroniser of two plain flip-flops. The core reset then passes two
+pipeline stages in each spine to its slice and two in the top's core logic, so
+all core-domain registers leave reset at the same edge.
 
 The minimum reset length is 8 ``ring_clk`` cycles for either reset. The
 longest chain that a reset must clear is the ring-to-core handshake after a
-ring reset: 2 ring cycles through the reset synchroniser, then the core half
-sees the request fall within 3 ``core_clk`` cycles and drops its acknowledge,
-which reaches the ring half's synchroniser within 2 more ring cycles. That is
-under 5 ring cycles, and 8 leave a margin. The core reset needs 4
-``core_clk`` cycles for its synchroniser and pipeline, far below 80 ns.
+ring reset. The reset takes 2 ring cycles through its synchroniser. The core
+half then sees the request fall within 3 ``core_clk`` cycles and drops its
+acknowledge, which reaches the ring half's synchroniser within 2 more ring
+cycles. That is under 5 ring cycles, and 8 leave a margin. The core reset
+needs 4 ``core_clk`` cycles for its synchroniser and pipeline, far below
+80 ns.
 
 Sizing
 ------
@@ -388,17 +389,15 @@ so 52% utilization asks for a core of 17,210 um2. At the core's aspect
 its core, inside the 2-point band, so it stays the outline:
 
 * Slice: 114.048 x 153.360 um.
-* Top: the slices in a row with three 10 um channels take 486.2 um. With the
-  8.1 um port-buffer strip, a slice and the 15 um strip under the notch, the
-  lower half is 176.58 um tall (654 rows), so the 3:2 bounding box is
-  529.74 x 353.16 um, and the notch is half its width and half its height.
+* Top: the lower half, derived under Top above, is 176.58 um tall
+  (654 rows), so the 3:2 bounding box is 529.74 x 353.16 um, and the notch is
+  half its width and half its height.
 
 The strip under the notch was 11 um at first. The top's first detailed
 route (run ``top_route_first``) found every M2, M4 and M6 track past the
 notch corner taken by global routes, and stopped with its markers at that
 corner, so the strip grew to 15 um (run ``top_route_strip15``). The top's
 bounding-box area, 187,080 um2, is the figure that becomes the outline goal.
-The die inside it is 140,310 um2.
 
 RTL freeze
 ~~~~~~~~~~
@@ -447,8 +446,8 @@ than 51 ps, and the skew across the hierarchy fell from 72.7 to 46.0 ps.
 
 With leaves of up to 20 registers the rebuilt tree had 301 trunk loads where
 the builder's had 236, and the top's trunk share fell from 96.0% to 94.9%
-(run ``top_signoff_r8``). The leaves now take up to 28 registers, as the next
-section explains.
+(run ``top_signoff_r8``). The leaves now take up to 28 registers, as
+described under Trunk share.
 
 Trunk share
 ~~~~~~~~~~~
@@ -498,7 +497,7 @@ Power
   directions.
 
 The static drop limit is 2% per rail across both levels. We give 0.5% to the
-slice and 1.5% to the top, because a block's own drop from its pins is small
+slice and 1.5% to the top, because a block's drop from its pins is small
 and the top's grid carries every slice's current from the bumps. Under the
 workload the tile-buffer macros draw most of a slice's power, about 6.7 mW
 each of the slice's 124 mW in run ``slice_signoff_first``. These figures
@@ -513,7 +512,7 @@ path from the strip's M5 straps up to M7, so it is the pair nearest the middle
 of the strip (at y = 168.8 um). The strip's rows span 162.5 to 175.5 um, and
 from the middle none is more than 7 um of M5 (0.12 um wide, 3.9 ohm/um) away.
 A strap fed at its middle carries each half's current over half the length,
-so its own drop is a quarter of that of a strap fed at one end. The kept pair
+so its drop is a quarter of that of a strap fed at one end. The kept pair
 takes as many M6 tracks as the one at the south edge did. Routed from the
 tree database of run ``top_signoff_r6`` without the stage's repairs, the top
 had no global-route overflow and ended detailed routing with no violations
@@ -536,7 +535,7 @@ slices ran up to 38 um between straps and read 1.54% above slice 1.
 
 The figures below come from the same analysis on the placement of run
 ``top_signoff_r6``, with only its grid rebuilt. Rebuilt by the earlier
-script, the grid read exactly the run's own figures. The same spot moved by
+script, the grid gave the same figures as the run. The same spot moved by
 0.13 points between runs ``top_signoff_r5`` and ``top_signoff_r6`` with the
 placement alone, and the 0.4 points left to the top's share cover such
 changes.
@@ -568,9 +567,9 @@ Timing budgets
 * Top ports: 400 ps input and output delay on the channel ports and 4.5 ns on
   the ring ports, from the mean clock arrival. Scan ports 4.0 ns in ``shift``.
 * Slice ports: 0.52 ns in and out on ``ch_*``. Of the top's 600 ps from its
-  channel pins, the slice's own path then takes 480 ps, and 120 ps remain for
-  the top's port buffer (about 41 ps at SS), the derate on the top's own part
-  of the clock tree (about 30 ps) and the offset of the slice's clock (at most
+  channel pins, the slice's path then takes 480 ps, and 120 ps remain for
+  the top's port buffer (about 41 ps at SS), the derate on the top's part of
+  the clock tree (about 30 ps) and the offset of the slice's clock (at most
   30 ps). The first budget of 0.60 ns left the slice 370 ps for
   ``ch_wr_ready``, which enables all 576 write-data registers, and its buffer
   tree missed that by 66 ps after the clock tree (run ``slice_onehot_pins``).

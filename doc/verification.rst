@@ -127,7 +127,7 @@ and only that one, to fail.
      - 32 to 35 on ``core_clk``, 36 on ``ring_clk``
      - 672 (chain 35: 669, chain 36: 283)
      - 2,968
-     - every chain passes; 32 to 34 do not invert, 35 and 36 do
+     - every chain passes, 32 to 34 not inverting and 35 and 36 inverting
 
 Results
 -------
@@ -212,10 +212,10 @@ With a print of each judgement added to a copy of the testbench, the 12 runs
 judge 8 bursts that a tile must join and 2,117 that the next tile must not
 join. To test the rule itself, we also ran 11 of the tests with 24 more seeds
 each on the RTL as it stands (264 runs, all passing). Of about 47,000 judged
-bursts, 199 had a tile join, after first
-tiles of 10 and 16 lines. Both sides of the write-request bound were seen:
-44 tiles joined with their last request taken in cycle -2, and 77 whose
-request came in cycle -1, with their lines in time, did not. The read bound
+bursts, 199 had a tile join, after first tiles of 10 and 16 lines. Both sides
+of the write-request bound were seen: 44 tiles joined with their last request
+taken in cycle -2, and 77 whose request came in cycle -1, with their lines in
+time, did not. The read bound
 was met exactly by 2 joining tiles and missed by one cycle once. No tile was
 ready in time behind a first tile of 7 to 9 lines, there or in 200 runs of a
 copy whose controllers never refuse write data, so those bounds rest on the
@@ -228,7 +228,7 @@ block alone. ``make mutant-proofs`` applies the mutation to a copy of the
 register block and proves with SBY (abc pdr) that the core half of the ring
 handshake and the register block give the same outputs in every cycle as the
 same pair with the mutant. Every other input of the pair is free, and every
-flop starts at zero, as in the mutant check's own proofs. The proof passes in
+flop starts at zero, as in the proofs of the mutant check. The proof passes in
 about 5 s.
 
 * The mutant loads the select from ``access_addr`` in the cycle of
@@ -248,10 +248,9 @@ We therefore list it as an equivalent mutant, with this proof as the reason.
 Open points
 -----------
 
-* Surviving mutants at the top: ``next_empty`` in the slice sequencer and
-  ``second_mask`` bit 8 in the read walker are reached only by a tile with no
-  line to write or a job with no field line to read. The top refuses every
-  format with no present field, so no input through the top reaches them.
+* Two mutants survive at the top, ``next_empty`` in the slice sequencer and
+  ``second_mask`` bit 8 in the read walker. No input through the top reaches
+  them, for the reason given under Surviving mutants.
 * Gate-level simulation passed at the slice level on the synthesised and the
   routed netlist (24 of 24 items, runs ``slice_signoff_first`` and
   ``slice_signoff_regrid``). At the top its first run failed every item from
@@ -267,5 +266,6 @@ Open points
   is ready goes unseen. The Interface gives no such latency.
 * The scan shift passes on the slice's final database (8 chains, runs
   ``slice_signoff_r5`` and ``slice_signoff_r6``) and on the top's (its own
-  5 chains, runs ``top_signoff_r5`` and ``top_signoff_r6``), in zero delay. The top's chains 0 to 31, from its
-  pins through the spines to the slices, are not simulated.
+  5 chains, runs ``top_signoff_r5`` and ``top_signoff_r6``), in zero delay.
+  The top's chains 0 to 31, from its pins through the spines to the slices,
+  are not simulated.
