@@ -85,9 +85,9 @@ yet, the row says so.
      - Each rail has its own 40 um bump grid, fed as 16 um footprints on M9.
        The split is 0.5% slice and 1.5% top.
      - The slice's ``ir`` passes at 0.37% and 0.32% (run
-       ``slice_signoff_r7``). At the top ``signoff`` feeds each slice pin at
-       one point (a ``tool:`` row), and our own analysis passes at 1.08% and
-       1.30% (run ``top_signoff_r7``, row 37).
+       ``make_signoff_r11``). At the top ``signoff`` feeds each slice pin at
+       one point (a ``tool:`` row), and our own analysis passes at 1.11% and
+       1.31% (run ``make_signoff_r11``, row 37).
    * - 10
      - 80 ps left to the top cannot hold the channel port buffer, the trunk
        derate and the slice's clock offset.
@@ -95,7 +95,7 @@ yet, the row says so.
      - Slice channel budget 0.60 ns, leaving 200 ps in the top (0.52 ns
        since row 22).
      - Flat timing across the hierarchy passes at SS and FF (run
-       ``make_signoff_r8``: setup +30.3 ps, hold 2.9 ps).
+       ``make_signoff_r11``: setup +42.4 ps, hold 2.9 ps).
    * - 11
      - A 25 fF macro clock pin on a shared leaf breaks the 40 ps clock slew.
      - minor
@@ -103,8 +103,8 @@ yet, the row says so.
      - The slice's tree gives each macro clock pin its own BUFx16f leaf
        (run ``slice_cts``). The clock slew script passes every macro clock
        pin at both levels, and every clock-tree pin at every corner and mode
-       (run ``make_signoff_r8``: worst 39.8 ps in the slice, 35.2 ps at the
-       top).
+       (run ``make_signoff_r11``: worst 39.8 ps in the slice, 37.7 ps at
+       the top).
    * - 12
      - A 12 um strip under the notch reaches 1 um into it.
      - minor
@@ -185,7 +185,7 @@ yet, the row says so.
      - Trunk wires keep twice the kit's spacing at the kit's width.
      - ``slice_route_rect_only``. The slice routes with no markers under this
        rule, and the trunk-layer report finds every trunk net under it, but
-       only 94.1% of its wire on M5 and M6 (run ``make_signoff_r8``). The
+       only 94.1% of its wire on M5 and M6 (run ``make_signoff_r11``). The
        share is open in the pending list.
    * - 24
      - Each tile-buffer macro draws about 10 mA through its M4 supply stripes,
@@ -315,7 +315,8 @@ yet, the row says so.
        node buffers midway between their children (the specification,
        section Top register tree), and the slew passes split only leaves.
      - ``top_signoff_r8``, ``make_signoff_r8`` (worst register-tree net
-       35.2 ps at SS)
+       35.2 ps at SS). In ``make_signoff_r11`` the worst clock-tree pin of
+       the top is 37.7 ps at SS.
    * - 37
      - The strip under the notch joins its M5 straps to M7 only through the
        M6 pair at its south edge, and the slices' 1 um halo ends the VSS M5
@@ -334,4 +335,5 @@ yet, the row says so.
        loads are left out, which leaves 253 trunk loads (the specification,
        section Trunk share). Two earlier trees with fewer loads lost 60 ps of
        setup and were not kept.
-     - ``top_clusters_28`` and ``top_signoff_r9`` (95.8%)
+     - ``top_clusters_28``, ``top_signoff_r9`` and ``make_signoff_r11``
+       (95.8%)

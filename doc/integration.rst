@@ -8,13 +8,11 @@ management ring and to the chip's bumps. The ports, registers and reset rules
 are in the Interface document, and the floorplan, clock and power grid are
 derived in the specification.
 
-The slice's figures below come from run ``make_signoff_r8``, a ``make
-signoff`` from a clean checkout of commit f03a3e6, whose slice flow is the
-current one. The top's clock tree changed after that run, and the top's
-figures that the tree moves (clocks, timing, drop, the views) come from run
-``top_signoff_r9``, the top that make built from the current flow on the
-slice's views of ``make_signoff_r8``. The timing, clock and power figures are
-estimates (see SRAM views), and the block is not signed off (see Status).
+The figures below come from run ``make_signoff_r11``, a ``make signoff``
+from a clean checkout of commit b534c3c, which is release 1.0. Its databases
+are byte for byte those of runs ``make_signoff_r8`` (slice) and
+``top_signoff_r9`` (top). The timing, clock and power figures are estimates
+(see SRAM views), and the block is not signed off (see Status).
 
 Outline and pins
 ----------------
@@ -39,10 +37,10 @@ east edges.
        (264.87, 353.16), (0, 353.16) um
    * - Slices ``u_slice0`` to ``u_slice3``
      - 114.048 x 153.36 um each, R0, lower-left corners at y = 8.1 um and
-       x = 21.744, 145.872, 269.856 and 393.984 um (run ``make_signoff_r8``)
+       x = 21.744, 145.872, 269.856 and 393.984 um (run ``make_signoff_r11``)
 
 Pin positions are the pin centres in the final DEF of run
-``make_signoff_r8``.
+``make_signoff_r11``.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +137,7 @@ derates in force, from the earliest early arrival to the latest late arrival
 over every register and macro clock pin. The slice's own Liberty views give
 the slice's tree alone. The top's views carry a ``core_clk`` clock-tree path
 whose minimum lies above its maximum for the rising edge (475.8 and 312.1 ps
-at SS, 291.7 and 196.5 ps at FF, run ``top_signoff_r9``), so it is not an
+at SS, 291.7 and 196.5 ps at FF, run ``make_signoff_r11``), so it is not an
 insertion delay and must not be used as one. The maximum matches the arrival
 at the slices' clock pins and the minimum the top's earliest registers, so
 the view writer appears to end one path at the slices' pins and the other at
@@ -160,19 +158,19 @@ flat timing runs at SS and FF only.
      - 458.2 to 589.3 ps
      - not run
      - 279.9 to 375.8 ps
-     - ``top_signoff_r9``
+     - ``make_signoff_r11``
    * - ``ring_clk`` of ``lxc``
      - flat, 283 ring-domain registers
      - 125.9 to 163.7 ps
      - not run
      - 75.9 to 98.7 ps
-     - ``top_signoff_r9``
+     - ``make_signoff_r11``
    * - ``core_clk`` of ``lxc_slice``
      - Liberty view
      - 178.8 to 216.6 ps
      - 136.7 to 169.8 ps
      - 113.2 to 144.0 ps
-     - ``make_signoff_r8``
+     - ``make_signoff_r11``
 
 Port budgets
 ------------
@@ -291,31 +289,31 @@ through the slice's spine without a stage of its own in the RTL.
      - ``core_clk``
      - 789
      - inverted
-     - ``make_signoff_r8``
+     - ``make_signoff_r11``
    * - ``8s+7``
      - slice ``s``, chain 7
      - ``core_clk``
      - 787
      - inverted
-     - ``make_signoff_r8``
+     - ``make_signoff_r11``
    * - 32 to 34
      - top core logic
      - ``core_clk``
      - 672
      - not inverted
-     - ``make_signoff_r8``
+     - ``make_signoff_r11``
    * - 35
      - top core logic
      - ``core_clk``
      - 669
      - inverted
-     - ``make_signoff_r8``
+     - ``make_signoff_r11``
    * - 36
      - ring node
      - ``ring_clk``
      - 283
      - inverted
-     - ``make_signoff_r8``
+     - ``make_signoff_r11``
 
 The lengths and polarities were traced on each level's final database, and
 each chain was shifted through in simulation at 100 MHz (``make
@@ -363,9 +361,9 @@ them run again.
      - 82
      - 720
 
-The bumps are those of the floorplan of run ``make_signoff_r8``. Under the
+The bumps are those of the floorplan of run ``make_signoff_r11``. Under the
 workload ``signoff`` puts the block at 512 mW, 124 mW of it in each slice
-(runs ``top_signoff_r9`` and ``make_signoff_r8``).
+(run ``make_signoff_r11``).
 
 The static drop limit is 2% per rail, measured from the bumps across both
 levels. We share it as 1.5% in the top's grid and 0.5% in each slice's,
@@ -392,19 +390,19 @@ supply.
      - ``signoff``, ``ir``
      - 0.37%
      - 0.32%
-     - ``make_signoff_r8``
+     - ``make_signoff_r11``
    * - ``lxc``
      - 1.5%
      - ``signoff``, ``ir``, one point per slice pin (open)
      - 4.25% at ``u_slice1``
      - 5.00% at ``u_slice3``
-     - ``top_signoff_r9``
+     - ``make_signoff_r11``
    * - ``lxc``
      - 1.5%
      - ours, slice pins cut at the straps
      - 1.11% at (311.6, 162.8) um
      - 1.31% at (317.0, 164.2) um
-     - ``top_signoff_r9``
+     - ``make_signoff_r11``
 
 With our analysis the worst figures of the two levels add up to 1.54% on
 ``VDD`` and 1.64% on ``VSS``.
@@ -496,8 +494,8 @@ Where ``NO_ECO`` names a level, its final views are copies of the routed ones.
        with the tree built
      - ``flow/handoff.tcl`` (``write_sdc``)
 
-The slice's views of run ``make_signoff_r8`` and the top's of run
-``top_signoff_r9`` were written from their final databases.
+The views of both levels in run ``make_signoff_r11`` were written from their
+final databases.
 
 Note the following when the views are used at the chip:
 
@@ -509,7 +507,7 @@ Note the following when the views are used at the chip:
   pin at the clock's mean arrival
   (``u_spine2.job_data[3]$_DFF_P_/CLK`` for ``core_clk`` and
   ``u_ring_node.start_addr[0]$_DFFE_PP_/CLK`` for ``ring_clk`` in run
-  ``top_signoff_r9``), so these files time ``lxc`` with its own netlist.
+  ``make_signoff_r11``), so these files time ``lxc`` with its own netlist.
 
 Status
 ------
@@ -528,25 +526,25 @@ every open item.
      - Run
    * - Worst setup slack of the slice at SS
      - +16.5 ps
-     - ``make_signoff_r8``
+     - ``make_signoff_r11``
    * - Worst hold slack of the slice
      - +0.22 ps at FF
-     - ``make_signoff_r8``
+     - ``make_signoff_r11``
    * - Worst setup slack of the top at SS
      - +94.8 ps
-     - ``top_signoff_r9``
+     - ``make_signoff_r11``
    * - Worst hold slack of the top
      - +3.7 ps at FF
-     - ``top_signoff_r9``
+     - ``make_signoff_r11``
    * - Flat timing across both levels, setup at SS
      - +42.4 ps
-     - ``top_signoff_r9``
+     - ``make_signoff_r11``
    * - Flat timing across both levels, hold at FF
      - +2.9 ps
-     - ``top_signoff_r9``
+     - ``make_signoff_r11``
    * - Skew across the hierarchy, late arrivals at SS
      - 48.9 ps
-     - ``top_signoff_r9``
+     - ``make_signoff_r11``
 
 The open items that bear on integration:
 

@@ -110,7 +110,7 @@ five chains. ``make scan-shift-refuses-damage`` trades the scan inputs of two
 neighbours in chain 3 of the slice after the trace, and requires that chain,
 and only that one, to fail.
 
-.. list-table:: Scan shift on the final databases (run ``make_signoff_r8``)
+.. list-table:: Scan shift on the final databases (run ``make_signoff_r11``)
    :header-rows: 1
 
    * - Level
@@ -264,8 +264,7 @@ Open points
 * The ring node's response slot is checked against the latency that the
   same accesses show on an empty ring, so a fixed delay before a response
   is ready goes unseen. The Interface gives no such latency.
-* The scan shift passes on the slice's final database (8 chains, runs
-  ``slice_signoff_r5`` and ``slice_signoff_r6``) and on the top's (its own
-  5 chains, runs ``top_signoff_r5`` and ``top_signoff_r6``), in zero delay.
+* The scan shift passes on the slice's final database (8 chains) and on the
+  top's (its own 5 chains), in zero delay (run ``make_signoff_r11``).
   The top's chains 0 to 31, from its pins through the spines to the slices,
   are not simulated.

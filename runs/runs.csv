@@ -94,3 +94,5 @@ make_signoff_r9 (lxc_slice),ECO reroute (stopped by hand: 180 router markers aft
 top_signoff_r9,sign-off (SIGNOFF OPEN: ir and drc open on tool rows; trunk 95.8%),94.8,0.0,3.7,0,0,3436
 make_signoff_r10 (lxc_slice),sign-off (SIGNOFF PASS; databases as make_signoff_r8),16.5,0.0,0.2,0,0,7200
 make_signoff_r10 (lxc),detailed route (stopped by hand before the ECO; routed DEF as top_signoff_r9),74.1,0.0,-0.1,0,0,3420
+make_signoff_r11 (lxc_slice),sign-off (SIGNOFF PASS; databases as make_signoff_r8; trunk 94.1%),16.5,0.0,0.2,0,0,7200
+make_signoff_r11 (lxc),sign-off (SIGNOFF OPEN: ir and drc open on tool rows; databases as top_signoff_r9),94.8,0.0,3.7,0,0,3436

@@ -10,20 +10,16 @@ register ring node and the slice spines. The design is built on ASAP7 at
 
 ![Placed top: the four slices along the south edge, the format-table macros and the top logic in the strip under the notch and at the south end of the north-west quarter](runs/lxc_place.png)
 
-The block is **not signed off**. The slice reads **SIGNOFF PASS** in run
-`make_signoff_r8`, a `make signoff` from a clean checkout of commit f03a3e6,
-whose slice flow the current commit keeps unchanged. The top's clock tree
-changed after that run (leaves of up to 28 registers, no dummy loads), and
-the top that make built from the current flow on the slice's views of
-`make_signoff_r8` (run `top_signoff_r9`) reads **SIGNOFF OPEN**: it passes
-every check of `signoff` except the two rows that stand open for faults of
-the command (the drop fed at one point of each slice pin, and the DRC deck
-that does not see the tile-buffer macros' pins inside the slice), and our own
-stand-ins for those rows pass. Among our own scripts only the slice's trunk
-share misses (94.1% against 95%); the rest pass, the top's trunk share at
-95.8%. Every miss stands in `signoff/pending`. No `make signoff` from a clean
-checkout of the current flow has yet run to its end (runs `make_signoff_r9`
-and `make_signoff_r10`, below).
+The block is **not signed off**. Run `make_signoff_r11`, a `make signoff`
+from a clean checkout of commit b534c3c at 8 threads, rebuilt both levels
+with every step run by make. The slice reads **SIGNOFF PASS**. The top reads
+**SIGNOFF OPEN**: it passes every check of `signoff` except the two rows that
+stand open for faults of the command (the drop fed at one point of each slice
+pin, and the DRC deck that does not see the tile-buffer macros' pins inside
+the slice), and our own stand-ins for those rows pass. Among our own scripts
+only the slice's trunk share misses (94.1% against 95%), after three
+attempts at its cause; the rest pass, the top's trunk share at 95.8%. Every
+miss stands in `signoff/pending`. This is release 1.0 (below).
 
 ## Targets and results
 
@@ -32,24 +28,24 @@ they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, SS 0.63 V 100 C, derates and uncertainty | 1.0 ns | setup +16.5 ps, extracted, every corner and mode met | `make_signoff_r8` |
-| Core clock, top | 1.0 ns | met at every corner and mode (setup +94.8 ps at SS); flat across the hierarchy +42.4 ps at SS | `top_signoff_r9` |
-| Hold at SS and FF | met | slice: worst +0.22 ps at FF (`make_signoff_r8`); top: +3.7 ps at FF; flat 20.9 ps at SS, 2.9 ps at FF | `top_signoff_r9` |
-| Routing, DRC, LVS | clean | slice: no router markers, `drc` and `lvs` pass (`make_signoff_r8`); top: no router markers, `lvs` and `routing` pass, `drc` fails only on M4 via pads inside the slice, where the deck does not see the tile-buffer macros' pins (a `tool:` row; our stand-in passes) | `top_signoff_r9` |
-| Ring clock, asynchronous | 100 MHz | met at the top, crossings pass | `top_signoff_r9` |
-| Max transition, data | 60 ps | none over at any corner at either level (slice worst 58.7 ps at SS) | `make_signoff_r8`, `top_signoff_r9` |
-| Max transition, clock | 40 ps | none over at either level (slice worst 39.8 ps, top 37.7 ps, both at SS) | `make_signoff_r8`, `top_signoff_r9` |
-| Clock trunks on M5-M6 (slice), M6-M7 (top) | at least 95% | **slice 94.1%**, top 95.8% | `make_signoff_r8`, `top_signoff_r9` |
-| Skew across the hierarchy | 100 ps | 48.9 ps at SS, 47.0 ps at FF (flat timing, spread of the late arrivals) | `top_signoff_r9` |
-| Channel ports, ring ports | 400 ps, 4.5 ns | in the constraints, met at the top; the slice takes 0.52 ns of the channel budget | `top_signoff_r9` |
-| SLVT share | at most 32% | slice 7.2%, top 8.6% | `make_signoff_r8`, `top_signoff_r9` |
-| Slice utilization | 52% within 2 points | 52.8% routed, 114.0 x 153.4 um | `make_signoff_r8` |
-| Channels between slices | at most 12 um | 10.08, 9.94 and 10.08 um | `make_signoff_r8` |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.37% VDD, 0.32% VSS (`make_signoff_r8`); top 4.25% and 5.00% in `signoff`, which feeds each slice pin at one point, and 1.11% VDD, 1.31% VSS in our own analysis with the pins cut at the slice's straps | `top_signoff_r9` |
+| Core clock, slice, SS 0.63 V 100 C, derates and uncertainty | 1.0 ns | setup +16.5 ps, extracted, every corner and mode met | `make_signoff_r11` |
+| Core clock, top | 1.0 ns | met at every corner and mode (setup +94.8 ps at SS); flat across the hierarchy +42.4 ps at SS | `make_signoff_r11` |
+| Hold at SS and FF | met | slice: worst +0.22 ps at FF; top: +3.7 ps at FF; flat 20.9 ps at SS, 2.9 ps at FF | `make_signoff_r11` |
+| Routing, DRC, LVS | clean | slice: no router markers, `drc` and `lvs` pass; top: no router markers, `lvs` and `routing` pass, `drc` fails only on M4 via pads inside the slice, where the deck does not see the tile-buffer macros' pins (a `tool:` row; our stand-in passes) | `make_signoff_r11` |
+| Ring clock, asynchronous | 100 MHz | met at the top, crossings pass | `make_signoff_r11` |
+| Max transition, data | 60 ps | none over at any corner at either level (slice worst 58.7 ps at SS) | `make_signoff_r11` |
+| Max transition, clock | 40 ps | none over at either level (slice worst 39.8 ps, top 37.7 ps, both at SS) | `make_signoff_r11` |
+| Clock trunks on M5-M6 (slice), M6-M7 (top) | at least 95% | **slice 94.1%**, top 95.8% | `make_signoff_r11` |
+| Skew across the hierarchy | 100 ps | 48.9 ps at SS, 47.0 ps at FF (flat timing, spread of the late arrivals) | `make_signoff_r11` |
+| Channel ports, ring ports | 400 ps, 4.5 ns | in the constraints, met at the top; the slice takes 0.52 ns of the channel budget | `make_signoff_r11` |
+| SLVT share | at most 32% | slice 7.2%, top 8.6% | `make_signoff_r11` |
+| Slice utilization | 52% within 2 points | 52.8% routed, 114.0 x 153.4 um | `make_signoff_r11` |
+| Channels between slices | at most 12 um | 10.08, 9.94 and 10.08 um | `make_signoff_r11` |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.37% VDD, 0.32% VSS; top 4.25% and 5.00% in `signoff`, which feeds each slice pin at one point, and 1.11% VDD, 1.31% VSS in our own analysis with the pins cut at the slice's straps | `make_signoff_r11` |
 | Tile turnaround | at most 11 cycles | 10 cycles | bench `turnaround` |
 | Throughput, 24-cycle read latency | at least 0.92 lines per cycle | 0.953 | bench `workload` |
-| Cells, synthesis | planned 36,500 a slice, 12,500 top | 36,235 a slice, 12,131 top | `make_signoff_r8` |
-| Cells as placed | about 122,000 in all (first estimate) | 51,926 a slice and 25,357 in the top, 233,061 in all; after routing and the ECO 54,090 a slice and 29,589 in the top, 245,949 in all (fill, decap and taps left out); 66 macros | `make_signoff_r8`, `top_signoff_r9` |
+| Cells, synthesis | planned 36,500 a slice, 12,500 top | 36,235 a slice, 12,131 top | `make_signoff_r11` |
+| Cells as placed | about 122,000 in all (first estimate) | 51,926 a slice and 25,357 in the top, 233,061 in all; after routing and the ECO 54,090 a slice and 29,589 in the top, 245,949 in all (fill, decap and taps left out); 66 macros | `make_signoff_r11` |
 
 The slice is about twice the first estimate of 27,000 cells. Synthesis
 already gives 36,235 (6,310 flip-flops, and the crossbar's and rotator's
@@ -58,7 +54,8 @@ buffers for the slew limit, the port buffers and the hold cells at the
 channel inputs.
 
 The top's die is 529.7 x 353.2 um less its notch (run `top_route_strip15`),
-and `signoff` puts the top's power at 512 mW, 124 mW of it in each slice (run `top_signoff_r9`).
+and `signoff` puts the top's power at 512 mW, 124 mW of it in each slice
+(run `make_signoff_r11`).
 
 ## RTL freeze
 
@@ -77,8 +74,8 @@ testbench, coverage and mutants, checks the generated long-life set-up,
 synthesises and places the slice and synthesises the top, runs
 `signoff --early` on both, the floorplan and scan check of the placed slice,
 the scan shift simulation of its chains and the four-state reset simulation,
-each check also on a damaged input that it must refuse. It took 25.5 minutes
-from a clean checkout of commit 94bfed2 with an empty HOME on 8 threads,
+each check also on a damaged input that it must refuse. It took 27.4 minutes
+from a clean checkout of commit d390c2a with an empty HOME on 8 threads,
 beside a `make signoff` run (19.1 minutes alone, commit 1aa1ab7).
 
 `make signoff` builds every level to GDS through the clock tree, routing and
@@ -95,8 +92,8 @@ over a tile-buffer macro's supply pin), the scan shift simulation of every
 chain on the final databases and the four-state reset simulation. It fails
 unless `signoff` gives SIGNOFF PASS at both levels and every script
 passes. It takes hours and runs outside CI. From a clean checkout of
-commit f03a3e6 it ran end to end in 3 hours 53 minutes on 8 threads (run
-`make_signoff_r8`, below). Each level's verdict and figures go into
+commit b534c3c it ran end to end in 4 hours 19 minutes on 8 threads (run
+`make_signoff_r11`, below). Each level's verdict and figures go into
 `runs/signoff.csv`. The ECO stage ends at both levels with a step that repairs the
 drivers of the nets left near the slew limits on the extracted wires
 (`flow/eco_slew.tcl`: the SLVT twin first, which keeps its wires, then
@@ -143,35 +140,45 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 kit under
 
 ## Release 1.0
 
-Release 1.0 is not cut. It waits for closure: a `make signoff` from a clean
-checkout that passes at both levels with every own script passing, or with
-only `tool:` rows left open, each with its stand-in passing. The slice's
-trunk share still misses, and the current flow has not yet had a clean
-`make signoff` run to its end.
+Release 1.0 is the design of commit b534c3c, and it is **not signed off**.
+The commits after it change only documents, run records and the reasons
+given in the pending list. Its
+`make signoff` ran from a clean clone at 8 threads, with no step by hand, in
+4 hours 19 minutes (run `make_signoff_r11`), and ended with `make signoff: failed:
+signoff-lxc own-checks`, for the two `tool:` rows and the slice's trunk share
+below. Every database came out byte for byte that of the runs that judged
+it before: the slice that of `make_signoff_r8`, the top that of
+`top_signoff_r9`.
 
-The last run that went end to end is `make_signoff_r8`, from a clean clone of
-commit f03a3e6, in 3 hours 53 minutes at 8 threads. Its slice is that of the
-current flow: the slice's flow files have not changed since, and its
-databases and views came out byte for byte those of run `slice_signoff_r7`
-(the GDS differs only in its structures' dates).
+| Step | Verdict |
+|---|---|
+| `signoff` on `lxc_slice` | SIGNOFF PASS (27 passed) |
+| `signoff run --release`, `lxc_slice` | SIGNOFF PASS (29 passed, `lock` included) |
+| `signoff` on `lxc` | SIGNOFF OPEN: only `ir` and `drc` open, on their `tool:` rows; 26 checks pass |
+| `signoff run --release`, `lxc` | SIGNOFF FAIL (28 passed): `ir` and `drc` fail on the figures of their `tool:` rows, since the release bars allow no open item |
+| own scripts, both levels | trunk share fails in the slice (94.1%); the top's trunk share (95.8%), clock slew, SLVT share, floorplan figures, flat timing and skew, our drop (1.11%, 1.31%) and the DRC stand-in (2,884 of 2,884 markers) pass |
+| scan shift on the final databases | pass, 8 chains in the slice and 5 at the top |
+| four-state reset simulation | pass, all three cases |
 
-| Step | Run | Verdict |
-|---|---|---|
-| `signoff` on `lxc_slice` | `make_signoff_r8` | SIGNOFF PASS (28 passed) |
-| `signoff run --release`, `lxc_slice` | `make_signoff_r8` | SIGNOFF PASS (28 passed) |
-| `signoff` on `lxc`, current tree, built by make in a checkout of its own (tree at 4 threads, routing and ECO at 8) on the slice's views of `make_signoff_r8` | `top_signoff_r9` | SIGNOFF OPEN: only `ir` and `drc` open, on their `tool:` rows; 26 checks pass |
-| own scripts, both levels, on those databases | `make_signoff_r8`, `top_signoff_r9` | trunk share fails in the slice (94.1%); the top's trunk share (95.8%), clock slew, SLVT share, floorplan figures, flat timing and skew, our drop (1.11%, 1.31%) and the DRC stand-in (2,884 of 2,884 markers) pass |
-| scan shift on the final databases | `make_signoff_r8`, `top_signoff_r9` | pass, 8 chains in the slice and 5 at the top |
-| four-state reset simulation | `make_signoff_r8` | pass |
+What is closed: every check of `signoff` at the slice, every check of
+`signoff` at the top but the two `tool:` rows, and every own script but the
+slice's trunk share. What is open:
 
-Two clean runs of later commits did not reach their end. Run
-`make_signoff_r9` (commit 94bfed2, slice leaves of 24) routed the slice at
-94.99% on M5 and M6 and was stopped in the slice's ECO with 180 router
-markers, so the slice's tree went back to that of `make_signoff_r8`. Run
-`make_signoff_r10` (commit 8d8b159, the current flow) rebuilt the slice byte
-for byte as in `make_signoff_r8` and judged it SIGNOFF PASS, and routed the
-top byte for byte as in `top_signoff_r9`. It was stopped by hand at the start
-of the top's ECO (run record `make_signoff_r10`).
+- The slice's trunk share, 94.1% against 95%, which three attempts at its
+  cause have missed (below).
+- `lxc:ir:drop/VDD` and `lxc:ir:drop/VSS`, `tool:` rows: `signoff` feeds
+  each slice's supply pin at one node, and reads 4.25% and 5.00%. Our own
+  analysis with the pins cut at the slice's straps (`make ir-spread-lxc`)
+  stands in and reads 1.11% and 1.31% against 1.5%.
+- `lxc:drc:rule/M4.W.3`, a `tool:` row: the deck does not see the
+  tile-buffer macros' pins inside the slice's GDS. `make drc-standin-lxc`
+  stands in and passes, with 2,884 of 2,884 markers on the slice's via pads
+  over those pins.
+
+The hand-off views of both levels were written by the run under
+`build/handoff/`, as listed in the integration notes. The two `--release`
+runs read the run's databases from the project's own checkout, so that
+`lock` compared the limits too (run record `make_signoff_r11`).
 
 ## Open items
 
@@ -180,24 +187,22 @@ of the top's ECO (run record `make_signoff_r10`).
   number of loads, and most loads are leaf-cluster buffers. Leaves of 24
   registers cut the loads from 440 to 363 and routed at 94.99%, but the
   slice's ECO then left router markers; at 26 and 28 the route stage's global
-  route overflowed (run records `trunk_clusters` and `make_signoff_r9`).
-- A clean `make signoff` of the current flow, run to its end.
+  route overflowed (run records `trunk_clusters` and `make_signoff_r9`). The
+  slice keeps leaves of 20 and the row stays in `signoff/pending`.
 - `tool:` rows in `signoff/pending`: the top's drop, where `signoff` feeds
   each slice pin at one point, and the top's DRC on the slice's via pads over
   the tile-buffer macros, whose pins the deck does not see inside the slice's
   GDS. Both were tried again with `signoff` 1.6d on the databases of run
-  `make_signoff_r8` (run record `top_tool_rows_retry`) and in run
-  `top_signoff_r9`, with the same figures. Our own drop analysis
+  `make_signoff_r8` (run record `top_tool_rows_retry`) and in runs
+  `top_signoff_r9` and `make_signoff_r11`, with the same figures. Our own drop analysis
   (`make ir-spread-lxc`) and `make drc-standin-lxc` stand in for them and
   pass.
 - The top's Liberty views give a `core_clk` clock-tree path whose minimum lies
-  above its maximum (475.8 and 312.1 ps at SS in run `top_signoff_r9`), so
+  above its maximum (475.8 and 312.1 ps at SS in run `make_signoff_r11`), so
   they carry no usable insertion delay; the integration notes give it from
   flat timing. The maximum matches the arrival at the slices' clock pins and
   the minimum the top's earliest registers; the view writer was not traced.
 - The surviving mutants and the checks not yet run are listed in the
   verification notes.
 
-The slice's results above describe the flow of commit f03a3e6 (run
-`make_signoff_r8`), and the top's the flow of commit 8d8b159 (run
-`top_signoff_r9`).
+The results above describe commit b534c3c (run `make_signoff_r11`).
