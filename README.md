@@ -204,5 +204,12 @@ runs read the run's databases from the project's own checkout, so that
   the minimum the top's earliest registers; the view writer was not traced.
 - The surviving mutants and the checks not yet run are listed in the
   verification notes.
+- The documents were read once more for wording before release 1.0, the
+  scripts only read: about half of their comments explain where a label
+  would do, some blocks repeat across the check scripts and the ECO steps,
+  and the delay-cell comment in `flow/lxc_slice/clock.tcl` is stale (the hold
+  repair does use the HB2 and HB3 delay cells; the 78 ps figure is HB4's).
+  Any script edit means a new clean run, so they change with the next flow
+  change.
 
 The results above describe commit b534c3c (run `make_signoff_r11`).
