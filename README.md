@@ -76,7 +76,7 @@ synthesises and places the slice and synthesises the top, runs
 the scan shift simulation of its chains and the four-state reset simulation,
 each check also on a damaged input that it must refuse. It took 27.4 minutes
 from a clean checkout of commit d390c2a with an empty HOME on 8 threads,
-beside a `make signoff` run (19.1 minutes alone, commit 1aa1ab7).
+beside a `make signoff` run, and 28.5 minutes alone from commit b2bfa36.
 
 `make signoff` builds every level to GDS through the clock tree, routing and
 the ECO stage, writes the hand-off views (`make handoff`, below), runs
