@@ -17,8 +17,8 @@ with every step run by make. The slice reads **SIGNOFF PASS**. The top reads
 stand open for faults of the command (the drop fed at one point of each slice
 pin, and the DRC deck that does not see the tile-buffer macros' pins inside
 the slice), and our own stand-ins for those rows pass. Among our own scripts
-only the slice's trunk share misses (94.1% against 95%), after three
-attempts at its cause; the rest pass, the top's trunk share at 95.8%. Every
+only the slice's trunk share misses (94.1% against 95%), which leaf
+clusters of 24, 26 and 28 registers have not closed; the rest pass, the top's trunk share at 95.8%. Every
 miss stands in `signoff/pending`. This is release 1.0 (below).
 
 ## Targets and results
@@ -164,8 +164,8 @@ What is closed: every check of `signoff` at the slice, every check of
 `signoff` at the top but the two `tool:` rows, and every own script but the
 slice's trunk share. What is open:
 
-- The slice's trunk share, 94.1% against 95%, which three attempts at its
-  cause have missed (below).
+- The slice's trunk share, 94.1% against 95%, which larger leaf clusters
+  have not closed (below).
 - `lxc:ir:drop/VDD` and `lxc:ir:drop/VSS`, `tool:` rows: `signoff` feeds
   each slice's supply pin at one node, and reads 4.25% and 5.00%. Our own
   analysis with the pins cut at the slice's straps (`make ir-spread-lxc`)
