@@ -3,7 +3,6 @@ source flow/lxc_slice/cts_steps.tcl
 proc before_global_route {} {
     set chip [ord::get_db_block]
     split_tree_nets
-    align_trunk_loads
 
     # TREE HELD IN PLACE
     # Legalisation after each repair moved tree buffers, and the incremental global route then took
@@ -16,118 +15,51 @@ proc before_global_route {} {
     }
 }
 
-# TRUNK LOADS ON THE TRACKS
-# A trunk load's input pin is an upright M1 bar, reached from the trunk's M5 run by a via stack
-# through M2, M3 and M4. Where the bar lies on an M3 track and within a few nm of an M5 track, the
-# stack can rise straight. In run make_signoff_r11 the buffers so placed (one site in eight, 45 of
-# 421) carried 0.22 um of M2 to M4 wire each at their pins, the others 0.35 um. Each trunk
-# load moves by at most four sites to the place where its bar lies nearest to both tracks, onto
-# sites free of fixed cells and of other tree cells, and is held there while the cells around it
-# are legalised.
-set trunk_load_reach_sites 4
+# TRUNK GUIDES AT THE PINS
+# The global router's guides below the trunk layers cover the whole routing cell (0.57 um square) at
+# each pin of a trunk net, and the detailed router used them to reach the pin along M3 and M4 from a
+# trunk run that passed up to half a cell away. Those guides are cut to each pin with 60 nm around
+# it. In run slice_trunk_guides, detailed routing from the global routes of make_signoff_r11 so
+# left 112.7 um of the trunk's wire off M5 and M6 instead of 158.6 um, with no router markers.
+set trunk_guide_margin_nm 60
 
-proc track_offset {grid x} {
-    lassign [$grid getGridPatternX 0] origin count step
-    set rest [expr {($x - $origin) % $step}]
-    return [expr {min($rest, $step - $rest)}]
-}
-
-proc align_trunk_loads {} {
-    global trunk_layers trunk_load_reach_sites
+proc before_detailed_route {} {
+    global trunk_layers trunk_guide_margin_nm
     set chip [ord::get_db_block]
     set tech [ord::get_db_tech]
-
-    # The upright layers that the stack crosses, up to the lower trunk layer.
-    set top_level [[$tech findLayer [lindex $trunk_layers 0]] getRoutingLevel]
-    set grids {}
-    foreach layer [$tech getLayers] {
-        if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "VERTICAL"} continue
-        if {[$layer getRoutingLevel] < 3 || [$layer getRoutingLevel] > $top_level} continue
-        lappend grids [$chip findTrackGrid $layer]
-    }
-
-    # Fixed cells and tree cells, by row.
-    set row_height [[[lindex [$chip getRows] 0] getSite] getHeight]
-    set site_width [[[lindex [$chip getRows] 0] getSite] getWidth]
-    set core [$chip getCoreArea]
-    set taken [dict create]
-    foreach inst [$chip getInsts] {
-        set name [$inst getName]
-        set tree [expr {[string match clkbuf_* $name] || [string match clkload* $name]}]
-        if {!$tree && [$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
-        set box [$inst getBBox]
-        for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
-            dict lappend taken [expr {($y - [$core yMin]) / $row_height}] [list [$box xMin] [$box xMax] $inst]
-        }
-    }
-
-    set moved 0
-    set loads 0
-    set before 0
-    set after 0
+    set margin [expr {round($trunk_guide_margin_nm * [$tech getDbUnitsPerMicron] / 1000.0)}]
+    set trunk_level [[$tech findLayer [lindex $trunk_layers 0]] getRoutingLevel]
+    set cut 0
+    set made 0
     foreach net [$chip getNets] {
         if {[$net getNonDefaultRule] eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            # The pin's tallest M1 shape is its bar.
-            set bar {}
-            foreach mpin [[$iterm getMTerm] getMPins] {
-                foreach shape [$mpin getGeometry] {
-                    if {[[$shape getTechLayer] getRoutingLevel] != 1} continue
-                    set height [expr {[$shape yMax] - [$shape yMin]}]
-                    if {$bar eq "" || $height > [lindex $bar 0]} {
-                        set bar [list $height [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {[$shape xMax] - [$shape xMin]}]]
-                    }
-                }
+        set pins [lmap iterm [$net getITerms] { $iterm getBBox }]
+        foreach guide [$net getGuides] {
+            set layer [$guide getLayer]
+            if {[$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] >= $trunk_level} continue
+            set box [$guide getBox]
+            set parts {}
+            foreach pin $pins {
+                set x_min [expr {max([$box xMin], [$pin xMin] - $margin)}]
+                set y_min [expr {max([$box yMin], [$pin yMin] - $margin)}]
+                set x_max [expr {min([$box xMax], [$pin xMax] + $margin)}]
+                set y_max [expr {min([$box yMax], [$pin yMax] + $margin)}]
+                if {$x_min < $x_max && $y_min < $y_max} { lappend parts [list $x_min $y_min $x_max $y_max] }
             }
-            if {$bar eq "" || [lindex $bar 0] <= [lindex $bar 2]} continue
-            incr loads
-            set bar_x [lindex $bar 1]
-            if {[$inst getOrient] in {MY R180}} { set bar_x [expr {[$master getWidth] - $bar_x}] }
-            lassign [$inst getLocation] x y
-            set width [$master getWidth]
-            set row [expr {($y - [$core yMin]) / $row_height}]
-            set best ""
-            set offset_before 0
-            foreach grid $grids { incr offset_before [track_offset $grid [expr {$x + $bar_x}]] }
-            for {set shift -$trunk_load_reach_sites} {$shift <= $trunk_load_reach_sites} {incr shift} {
-                set new_x [expr {$x + $shift * $site_width}]
-                if {$new_x < [$core xMin] || $new_x + $width > [$core xMax]} continue
-                set free 1
-                if {[dict exists $taken $row]} {
-                    foreach other [dict get $taken $row] {
-                        lassign $other other_min other_max other_inst
-                        if {$other_inst ne $inst && $other_min < $new_x + $width && $other_max > $new_x} { set free 0; break }
-                    }
-                }
-                if {!$free} continue
-                set offset 0
-                foreach grid $grids { incr offset [track_offset $grid [expr {$new_x + $bar_x}]] }
-                set key [list $offset [expr {abs($shift)}]]
-                if {$best eq "" || [lindex $key 0] < [lindex $best 0] || ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
-                    set best [list {*}$key $new_x]
-                }
+            if {![llength $parts]} continue
+            set via_layer [$guide getViaLayer]
+            set congested [$guide isCongested]
+            set to_term [$guide isConnectedToTerm]
+            odb::dbGuide_destroy $guide
+            incr cut
+            foreach part $parts {
+                set new_guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$part] $congested]
+                $new_guide setIsConnectedToTerm $to_term
+                incr made
             }
-            if {$best eq ""} continue
-            incr before $offset_before
-            incr after [lindex $best 0]
-            set new_x [lindex $best 2]
-            if {$new_x != $x} {
-                $inst setLocation $new_x $y
-                incr moved
-                set list [dict get $taken $row]
-                set index [lsearch -index 2 $list $inst]
-                if {$index >= 0} { dict set taken $row [lreplace $list $index $index [list $new_x [expr {$new_x + $width}] $inst]] }
-            }
-            $inst setPlacementStatus FIRM
         }
     }
-    puts "route_steps: $moved of $loads trunk loads moved onto the tracks, summed offset from the\
-        upright tracks [format %.1f [expr {$before / 1000.0}]] um before and [format %.1f [expr {$after / 1000.0}]] um after"
-    detailed_placement
-    check_placement -verbose
+    puts "route_steps: $cut trunk guides below [lindex $trunk_layers 0] cut to $made pin boxes"
 }
 
 # CHANNEL INPUT CHAINS
