@@ -273,10 +273,18 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
-.PHONY: ci
-ci: function-lxc_slice function-lxc tech-check tech-refuses-loose place-lxc_slice synth-lxc early-lxc_slice early-lxc \
+# The slice's function run, about half of the time, goes beside the other checks, which run one
+# after another since the scan and floorplan checks read the placed slice as it stands. Each side
+# goes on past a failure, and the target fails if either side did.
+CI_IN_ORDER := function-lxc tech-check tech-refuses-loose place-lxc_slice synth-lxc early-lxc_slice early-lxc \
 	check-floorplan-lxc_slice check-floorplan-refuses-damage fourstate fourstate-refuses-damage \
 	scan-shift-lxc_slice scan-shift-refuses-damage
+.PHONY: ci ci-in-order
+ci:
+	$(MAKE) -k -j2 --no-print-directory function-lxc_slice ci-in-order
+
+ci-in-order:
+	$(MAKE) -k -j1 --no-print-directory $(CI_IN_ORDER)
 
 # LAYOUT PICTURES
 # KLayout reads a LEF path from the DEF's folder, so the slice's abstract is named by its full path.
