@@ -185,8 +185,11 @@ yet, the row says so.
      - Trunk wires keep twice the kit's spacing at the kit's width.
      - ``slice_route_rect_only``. The slice routes with no markers under this
        rule, and the trunk-layer report finds every trunk net under it, but
-       only 94.1% of its wire on M5 and M6 (run ``make_signoff_r11``). The
-       share is open in the pending list.
+       only 94.1% of its wire on M5 and M6 (run ``make_signoff_r11``). Most
+       of the rest lies at the trunk loads' pins, inside the routing cell
+       that the guides below M5 cover; with those guides cut to the pins the
+       slice routed at 96.1% (run ``make_signoff_r12``), but missed hold and
+       slew elsewhere, so the share stays open in the pending list.
    * - 24
      - Each tile-buffer macro draws about 10 mA through its M4 supply stripes,
        and the core straps every 5.4 um crossed it once or twice, so the

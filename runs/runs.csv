@@ -96,3 +96,8 @@ make_signoff_r10 (lxc_slice),sign-off (SIGNOFF PASS; databases as make_signoff_r
 make_signoff_r10 (lxc),detailed route (stopped by hand before the ECO; routed DEF as top_signoff_r9),74.1,0.0,-0.1,0,0,3420
 make_signoff_r11 (lxc_slice),sign-off (SIGNOFF PASS; databases as make_signoff_r8; trunk 94.1%),16.5,0.0,0.2,0,0,7200
 make_signoff_r11 (lxc),sign-off (SIGNOFF OPEN: ir and drc open on tool rows; databases as top_signoff_r9),94.8,0.0,3.7,0,0,3436
+slice_trunk_guides,detailed route (trunk guides cut at the pins; trunk 96.11%),,,,0,0,
+slice_trunk_remove,detailed route (failed: DRT-0218),,,,,,
+slice_trunk_ndr34,detailed route (stopped by hand),,,,,,
+slice_trunk_on_tracks,detailed route (trunk loads on the tracks; trunk 94.50%; stopped after the route stage),8.8,0.0,3.1,0,0,7200
+make_signoff_r12 (lxc_slice),sign-off (SIGNOFF FAIL: hold -0.54 ps at FF and one data slew at 67.6 ps; trunk 96.1%; clock slew 42.9 ps),15.5,0.0,-0.5,0,0,7200

@@ -17,9 +17,11 @@ with every step run by make. The slice reads **SIGNOFF PASS**. The top reads
 stand open for faults of the command (the drop fed at one point of each slice
 pin, and the DRC deck that does not see the tile-buffer macros' pins inside
 the slice), and our own stand-ins for those rows pass. Among our own scripts
-only the slice's trunk share misses (94.1% against 95%), which leaf
-clusters of 24, 26 and 28 registers have not closed; the rest pass, the top's trunk share at 95.8%. Every
-miss stands in `signoff/pending`. This is release 1.0 (below).
+only the slice's trunk share misses (94.1% against 95%); the rest pass, the
+top's trunk share at 95.8%. Every miss stands in `signoff/pending`. This is
+release 1.0 (below). Its trunk miss has a found cause and a fix that routes
+the slice at 96.1% (run `make_signoff_r12`), which is not in the release
+since that run's slice missed hold and slew elsewhere (open items).
 
 ## Targets and results
 
@@ -35,7 +37,7 @@ they are estimates.
 | Ring clock, asynchronous | 100 MHz | met at the top, crossings pass | `make_signoff_r11` |
 | Max transition, data | 60 ps | none over at any corner at either level (slice worst 58.7 ps at SS) | `make_signoff_r11` |
 | Max transition, clock | 40 ps | none over at either level (slice worst 39.8 ps, top 37.7 ps, both at SS) | `make_signoff_r11` |
-| Clock trunks on M5-M6 (slice), M6-M7 (top) | at least 95% | **slice 94.1%**, top 95.8% | `make_signoff_r11` |
+| Clock trunks on M5-M6 (slice), M6-M7 (top) | at least 95% | **slice 94.1%**, top 95.8%; slice 96.1% with the trunk guides cut at the pins, a flow not in release 1.0 | `make_signoff_r11`; `make_signoff_r12` |
 | Skew across the hierarchy | 100 ps | 48.9 ps at SS, 47.0 ps at FF (flat timing, spread of the late arrivals) | `make_signoff_r11` |
 | Channel ports, ring ports | 400 ps, 4.5 ns | in the constraints, met at the top; the slice takes 0.52 ns of the channel budget | `make_signoff_r11` |
 | SLVT share | at most 32% | slice 7.2%, top 8.6% | `make_signoff_r11` |
@@ -74,9 +76,11 @@ testbench, coverage and mutants, checks the generated long-life set-up,
 synthesises and places the slice and synthesises the top, runs
 `signoff --early` on both, the floorplan and scan check of the placed slice,
 the scan shift simulation of its chains and the four-state reset simulation,
-each check also on a damaged input that it must refuse. It took 27.4 minutes
-from a clean checkout of commit d390c2a with an empty HOME on 8 threads,
-beside a `make signoff` run, and 28.5 minutes alone from commit b2bfa36.
+each check also on a damaged input that it must refuse. The slice's
+function run goes beside the other checks, which run in order. It took 15.1
+minutes from a clean checkout of commit a5e22bf with an empty HOME on 8
+threads, beside a `make signoff` run; in one line, as before that commit, it
+took 28.5 minutes alone.
 
 `make signoff` builds every level to GDS through the clock tree, routing and
 the ECO stage, writes the hand-off views (`make handoff`, below), runs
@@ -133,7 +137,7 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 kit under
 | `constraints/` | SDC per level and mode |
 | `tech/` | the generated long-life set-up and its generator |
 | `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO and hand-off scripts |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, and a report on the trunk wire at the pins |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | run table, run records and layout pictures |
@@ -141,8 +145,12 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 kit under
 ## Release 1.0
 
 Release 1.0 is the design of commit b534c3c, and it is **not signed off**.
-The commits after it change only documents, run records and the reasons
-given in the pending list. Its
+The commits after it change documents, run records, the reasons given in
+the pending list and the `ci` target, and add a report script
+(`scripts/trunk_pins.tcl`) and the trial script of one run record. Two
+commits changed the slice's route stage for the trunk share, and a third
+took them out again (run record `slice_trunk_guides`), so the flow and
+every design file are those of commit b534c3c. Its
 `make signoff` ran from a clean clone at 8 threads, with no step by hand, in
 4 hours 19 minutes (run `make_signoff_r11`), and ended with `make signoff: failed:
 signoff-lxc own-checks`, for the two `tool:` rows and the slice's trunk share
@@ -182,13 +190,23 @@ runs read the run's databases from the project's own checkout, so that
 
 ## Open items
 
-- The slice's trunk share: 94.1% against 95%. Each trunk load's M1 input
-  pin is reached through about 0.4 um of M2 to M4, so the share follows the
-  number of loads, and most loads are leaf-cluster buffers. Leaves of 24
-  registers cut the loads from 440 to 363 and routed at 94.99%, but the
-  slice's ECO then left router markers; at 26 and 28 the route stage's global
-  route overflowed (run records `trunk_clusters` and `make_signoff_r9`). The
-  slice keeps leaves of 20 and the row stays in `signoff/pending`.
+- The slice's trunk share: 94.1% against 95%. Most of the wire off M5 and
+  M6 lies at the trunk loads' input pins: the global router's guides below
+  M5 cover the whole 0.57 um routing cell at each pin, and where the trunk's
+  M5 drop ends beside the pin the detailed router joins them along M3 and M4
+  (0.45 um a pin, against 0.17 um where the drop ends over the pin; our
+  report `scripts/trunk_pins.tcl` splits the wire so). Cutting those guides
+  to the pins before detailed routing routed the slice at 96.1% with no
+  router markers (runs `slice_trunk_guides` and `make_signoff_r12`), but in
+  `make_signoff_r12` the slice then failed `signoff` on hold at FF (0.54 ps
+  short on `job_data[7]`, the path that held +0.22 ps in release 1.0) and on
+  one channel input delay cell at 67.6 ps, and our clock-slew check on
+  `clknet_5_22_0_core_clk` at 42.9 ps, whose placement estimate is 29.7 ps.
+  The cut was taken out again and waits for fixes to those three. Fewer
+  trunk loads (leaves of 24, 26 and 28, run records `trunk_clusters` and
+  `make_signoff_r9`) and loads moved onto the tracks (run
+  `slice_trunk_on_tracks`, 94.50%) did not close it. The row stays in
+  `signoff/pending`.
 - `tool:` rows in `signoff/pending`: the top's drop, where `signoff` feeds
   each slice pin at one point, and the top's DRC on the slice's via pads over
   the tile-buffer macros, whose pins the deck does not see inside the slice's
