@@ -498,10 +498,15 @@ Power
 
 The static drop limit is 2% per rail across both levels. We give 0.5% to the
 slice and 1.5% to the top, because a block's drop from its pins is small
-and the top's grid carries every slice's current from the bumps. Under the
-workload the tile-buffer macros draw most of a slice's power, about 6.7 mW
-each of the slice's 124 mW in run ``slice_signoff_first``. These figures
-rest on the typical-only macro models and are estimates.
+and the top's grid carries every slice's current from the bumps. The
+requirements take 1.2 mW for each tile-buffer macro in the drop analysis.
+``signoff`` adds that figure to the power that the macro's typical-only
+Liberty model gives under the workload, about 5.5 mW, so each macro counts
+6.7 mW, and the 16 macros 107 mW of the slice's 124 mW (run
+``make_signoff_r11``). The slice's drop of 0.37% and both analyses of the
+top's drop take this heavier figure; at 1.2 mW a macro a slice would draw
+about 36 mW. These figures rest on the typical-only macro models and are
+estimates.
 
 Strip under the notch
 ~~~~~~~~~~~~~~~~~~~~~
