@@ -163,8 +163,18 @@ after the ECO's reroute. Run ``slice_hold_margin_8`` (the cut with an 8 ps
 hold margin in the slice, from the same synthesis) was started to see what a
 larger margin does.
 
-The top of ``make_signoff_r12`` went on building from the new slice views
-beside the writing of this record.
+The top of ``make_signoff_r12``, built on the new slice views, routed with no
+markers but with 0.15 ps of setup left at SS (+74.1 ps at the same stage in
+``make_signoff_r11``), on the reset path from ``u_spine3.u_reset_pipe`` to
+``u_slice3/rst_n``, and with 16 pins over the 60 ps slew limit, one of them
+the slice pin ``u_slice1/job_data[186]``. Its ECO slew step then stopped on a
+slice pin, a name that the step does not look up::
+
+    Error: eco_slew.tcl, 298 eco_slew: the slew report names u_slice1/job_data[123], which the timer does not find
+
+so the top has no final database, ``signoff`` did not run on it, and the
+top's own scripts failed for want of it. The run was stopped there. Why the
+top lost 74 ps on the new views was not traced.
 
 Not checked
 -----------
@@ -174,4 +184,5 @@ alone; its timing was not read, since the flow's detailed routing started
 from the same repaired database. ``slice_trunk_ndr34`` did not finish.
 ``slice_trunk_on_tracks`` was stopped once its route stage was read. In
 ``make_signoff_r12`` the slice's own scripts other than the trunk report and
-the clock-slew check were not run.
+the clock-slew check were not run, nor the scan shift and four-state
+simulations.

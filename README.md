@@ -220,6 +220,11 @@ runs read the run's databases from the project's own checkout, so that
   they carry no usable insertion delay; the integration notes give it from
   flat timing. The maximum matches the arrival at the slices' clock pins and
   the minimum the top's earliest registers; the view writer was not traced.
+- The ECO slew step (`flow/eco_slew.tcl`) stops when the timer's slew report
+  names a pin of a slice instance: at the top of run `make_signoff_r12`,
+  built on other slice views, it could not look up `u_slice1/job_data[123]`
+  and ended the run. Release 1.0's top had no slew miss at a slice pin, so
+  the fault did not show there; it is not fixed.
 - The surviving mutants and the checks not yet run are listed in the
   verification notes.
 - The documents were read once more for wording before release 1.0, the
