@@ -7,8 +7,9 @@ that its detailed routing started from), changed the trunk nets' guides and
 ran the route stage's detailed routing at 7 threads, in scratch sessions
 outside the flow. Run ``slice_trunk_ndr34`` did the same with a changed trunk
 rule. ``runs/slice_trunk_guides.tcl`` holds their steps, written out from the
-scratch sessions afterwards; it was not itself run to make these figures. Run ``slice_trunk_on_tracks`` ran the route stage of a flow in which
-the trunk loads were moved onto the tracks. The per-pin figures below come
+scratch sessions afterwards; it was not itself run to make these figures.
+Run ``slice_trunk_on_tracks`` ran the route stage of a flow in which the
+trunk loads were moved onto the tracks. The per-pin figures below come
 from ``scripts/trunk_pins.tcl``, a report that splits the trunk's wire off
 M5 and M6 among the pins of the trunk nets (each piece to the pin nearest
 its middle), and whose totals equal those of ``signoff`` and of our trunk
@@ -20,7 +21,7 @@ Cause
 The trunk's wire off M5 and M6 in run ``make_signoff_r11`` was 158.6 um after
 detailed routing and 171.2 um after the ECO stage. At the route stage 131.0
 um of it lay at the 421 buffer pins on trunk nets, and the report on the
-routed database sorts those pins by where the net's M5 run ends:
+routed database sorts those pins by where the net's M5 run passes:
 
 .. list-table::
    :header-rows: 1
@@ -29,16 +30,16 @@ routed database sorts those pins by where the net's M5 run ends:
      - Pins
      - Off M5 and M6 at them
      - A pin
-   * - M5 run ending within 60 nm of the pin's M1 bar
+   * - M5 run over the pin, within 60 nm of its M1 bar
      - 212
      - 36.5 um
      - 0.17 um
-   * - M5 run ending beside the pin
+   * - M5 run beside the pin
      - 209
      - 94.5 um
      - 0.45 um
 
-Where the M5 run ends beside the pin, the router joins the two with an M4 or
+Where the M5 run lies beside the pin, the router joins the two with an M4 or
 M3 piece of up to half a routing cell. Crowding does not explain it: in the
 final database of the run, 110 of the 213 pins beside their M5 run had no
 signal's M5 wire within 60 nm of the pin's column between the pin and the
@@ -46,7 +47,7 @@ trunk. The global router's guides below M5 cover the whole routing cell
 (0.57 um square) at each pin, so the detailed router may place the trunk's
 drop anywhere in that cell and find the join on M3 and M4 as cheap as one on
 M5 and M6. The number of trunk loads, the lever of the earlier attempts
-(``trunk_clusters.rst``), sets how many such joins there are; this is what
+(run record ``trunk_clusters``), sets how many such joins there are; this is what
 each one costs.
 
 The ECO stage added the other 12.6 um on two nets: its slew step swapped
@@ -88,8 +89,8 @@ Trials
      -
 
 In ``slice_trunk_guides`` the 421 buffer pins carried 85.4 um (0.20 um a
-pin, 0.31 um before). The pins with the M5 run ending over them rose from
-212 to 260, and those beside it carried 0.34 um a pin instead of 0.45 um.
+pin, 0.31 um before). The pins with the M5 run over them rose from 212 to
+260, and those beside it carried 0.34 um a pin instead of 0.45 um.
 
 A placement fix was tried first: each trunk load moved by up to four sites so
 that its input pin's M1 bar lay on an M3 track and nearest an M5 track, since
