@@ -160,9 +160,49 @@ where release 1.0 passes, so the cut was taken out of the flow again (commit
 cba6f03) and release 1.0 stands. The cut goes back in together with fixes
 for the three: a hold repair on the extracted slice, a tree stage that sizes
 ``clknet_5_22_0_core_clk``'s driver for its routed load, and a slew repair
-after the ECO's reroute. Run ``slice_hold_margin_8`` (the cut with an 8 ps
-hold margin in the slice, from the same synthesis) was started to see what a
-larger margin does.
+after the ECO's reroute.
+
+Run ``slice_hold_margin_8`` took the flow of commit 63c1382 with the slice's
+hold margin raised from 5 to 8 ps, in a checkout of its own from the
+synthesis and floorplan of ``make_signoff_r12``, at 8 threads and low
+priority, through the slice's ECO stage, ``signoff`` and two own scripts.
+The margin also applies at the tree stage, which then put in 782 hold
+buffers instead of 645, so the run differs from placement on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - ``make_signoff_r12``
+     - ``slice_hold_margin_8``
+   * - trunk share, final (our trunk report)
+     - 96.1%
+     - 95.9%
+   * - utilization after routing
+     - 52.8%
+     - 53.0%
+   * - setup at SS, ``signoff``
+     - +15.5 ps
+     - +15.9 ps
+   * - hold at FF, ``signoff``
+     - -0.54 ps
+     - +2.89 ps, ``job_data[9]`` to ``u_sequencer.job_column_base[8]``
+   * - clock slew, our script
+     - 42.9 ps
+     - 39.3 ps (``clknet_5_22_0_core_clk``'s loads 38.7 ps)
+   * - data slew, ``signoff``
+     - 2 pins over, 67.6 ps
+     - 13 pins over at SS, worst 100.7 ps at ``input_delay_15164665/Y``
+   * - ``signoff`` on ``lxc_slice``
+     - SIGNOFF FAIL (25 passed)
+     - SIGNOFF FAIL (26 passed; ``electrical`` fails)
+
+The larger margin closed hold, and the clock net met its limit in this
+placement, but the channel input delay cells (HB2 and HB3, which the tree
+stage puts between each channel input and its first register) left 13 pins
+over the data slew limit after the ECO, where the route stage had left 191
+slew misses for the ECO's slew step against 82. The delay cells' slew is the
+next cause to work on; the top was not built on these views.
 
 The top of ``make_signoff_r12``, built on the new slice views, routed with no
 markers but with 0.15 ps of setup left at SS (+74.1 ps at the same stage in
