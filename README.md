@@ -202,7 +202,12 @@ runs read the run's databases from the project's own checkout, so that
   short on `job_data[7]`, the path that held +0.22 ps in release 1.0) and on
   one channel input delay cell at 67.6 ps, and our clock-slew check on
   `clknet_5_22_0_core_clk` at 42.9 ps, whose placement estimate is 29.7 ps.
-  The cut was taken out again and waits for fixes to those three. Fewer
+  With an 8 ps hold margin as well (run `slice_hold_margin_8`), hold (+2.9
+  ps) and that clock net (39.3 ps) met and the trunk stayed at 95.9%, but
+  the channel input delay cells left 13 pins over the data slew limit
+  (worst 100.7 ps, at an HB3 cell placed 14 um from its register in the
+  crowded ingress corner). The cut was taken out
+  again and waits for fixes to those misses. Fewer
   trunk loads (leaves of 24, 26 and 28, run records `trunk_clusters` and
   `make_signoff_r9`) and loads moved onto the tracks (run
   `slice_trunk_on_tracks`, 94.50%) did not close it. The row stays in
