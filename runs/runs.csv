@@ -103,3 +103,4 @@ slice_trunk_on_tracks,detailed route (trunk loads on the tracks; trunk 94.50%; s
 make_signoff_r12 (lxc_slice),sign-off (SIGNOFF FAIL: hold -0.54 ps at FF and one data slew at 67.6 ps; trunk 96.1%; clock slew 42.9 ps),15.5,0.0,-0.5,0,0,7200
 make_signoff_r12 (lxc),ECO (stopped: eco_slew does not look up a slice pin in its slew report; routed WNS +0.15 ps at SS),0.1,0.0,3.1,0,0,3404
 slice_hold_margin_8,sign-off (SIGNOFF FAIL: 13 data slew pins over at SS from channel input delay cells; hold +2.9 ps at FF; trunk 95.9%; clock slew 39.3 ps),15.9,0.0,2.9,0,0,7232
+top_ir_retry,sign-off (--only ir on the databases of make_signoff_r11: drop 4.2526% VDD and 5.004% VSS; the tool rows' figures),,,,,,

@@ -217,7 +217,11 @@ runs read the run's databases from the project's own checkout, so that
   the tile-buffer macros, whose pins the deck does not see inside the slice's
   GDS. Both were tried again with `signoff` 1.6d on the databases of run
   `make_signoff_r8` (run record `top_tool_rows_retry`) and in runs
-  `top_signoff_r9` and `make_signoff_r11`, with the same figures. Our own drop analysis
+  `top_signoff_r9` and `make_signoff_r11`, and the drop once more on the
+  databases of `make_signoff_r11` (run `top_ir_retry`, `signoff --only ir`),
+  with the same figures. The DRC row was not run again there, since neither
+  the command (1.6d) nor the database had changed since `make_signoff_r11`
+  judged it the same day. Our own drop analysis
   (`make ir-spread-lxc`) and `make drc-standin-lxc` stand in for them and
   pass.
 - The top's Liberty views give a `core_clk` clock-tree path whose minimum lies
