@@ -77,10 +77,10 @@ synthesises and places the slice and synthesises the top, runs
 `signoff --early` on both, the floorplan and scan check of the placed slice,
 the scan shift simulation of its chains and the four-state reset simulation,
 each check also on a damaged input that it must refuse. The slice's
-function run goes beside the other checks, which run in order. It took 15.1
-minutes from a clean checkout of commit a5e22bf with an empty HOME on 8
-threads, beside a `make signoff` run; in one line, as before that commit, it
-took 28.5 minutes alone.
+function run goes beside the other checks, which run in order. It took 12.7
+minutes alone from a clean checkout of commit 3a7661f with an empty HOME on
+8 threads, and 15.1 minutes from commit a5e22bf beside a `make signoff` run;
+in one line, as before commit a5e22bf, it took 28.5 minutes alone.
 
 `make signoff` builds every level to GDS through the clock tree, routing and
 the ECO stage, writes the hand-off views (`make handoff`, below), runs
