@@ -83,11 +83,14 @@ $(foreach block,lxc_slice lxc,$(eval $(call block_stages,$(block))))
 # At the top, a repair round comes first: nets that its router leaves marked are routed again from
 # fresh guides, and delay cells at the input ports become plain buffers where hold allows. The
 # slice's own round added buffers across its crowded bands until the router gave up (DRT-1231 on
-# untouched nets), so the slice takes its routed views and only the last step. That step, at both
-# levels, repairs the drivers of the nets left near the slew limits, most of them by their SLVT twins.
-# Router markers that a step leaves are routed again from fresh guides.
+# untouched nets), so the slice takes its routed views, a hold repair on them that adds only the
+# buffers of the endpoints under its margin, and the last step. That step, at both levels, repairs
+# the drivers of the nets left near the slew limits, most of them by their SLVT twins. Router
+# markers that a step leaves are routed again from fresh guides. Those nets can come out over the
+# slew limit (a channel input delay cell at 67.6 ps in run make_signoff_r12), so the slice's slew
+# step runs once more after them.
 eco_steps_lxc := eco eco_reroute eco_hold_cells eco_slew eco_reroute
-eco_steps_lxc_slice := eco_slew eco_reroute
+eco_steps_lxc_slice := eco_hold eco_slew eco_reroute eco_slew eco_reroute
 
 define routed_stages
 $(BUILD)/$(1)/cts.sig: $(BUILD)/$(1)/place.sig FORCE

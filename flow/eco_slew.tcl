@@ -54,12 +54,15 @@ proc nets_over_target {} {
         utl::redirectStringBegin
         report_check_types -max_slew -violators -corner $corner
         set report [utl::redirectStringEnd]
-        # Names carry bus brackets, which the timer reads as patterns and the database escapes. A
-        # name that neither finds stops the step, since it would leave a miss unrepaired unseen.
+        # Names carry bus brackets, which the timer reads as patterns and the database escapes. The
+        # pins of a hardened block's instance are found only by the plain name (u_slice1/job_data[123]
+        # stopped the top's step in run make_signoff_r12). A name that none of these finds stops the
+        # step, since it would leave a miss unrepaired unseen.
         foreach line [split $report "\n"] {
             if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
             set pattern [string map {[ \\[ ] \\]} $name]
             set pin [get_pins -quiet $pattern]
+            if {$pin eq ""} { set pin [get_pins -quiet $name] }
             if {$pin eq ""} { set pin [get_ports -quiet $pattern] }
             if {[llength $pin] != 1} { error "eco_slew: the slew report names $name, which the timer does not find" }
             set net_name [get_full_name [get_nets -of_objects $pin]]

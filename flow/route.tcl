@@ -80,6 +80,10 @@ if {$global_wns < $setup_limit_ps} {
 foreach obstruction $guide_obstructions {
     odb::dbObstruction_destroy $obstruction
 }
+# A level may define before_detailed_route, run on the final guides.
+if {[llength [info procs before_detailed_route]]} {
+    before_detailed_route
+}
 # A level may end the router's rounds early and leave its last markers to the ECO stage.
 set round_limit [expr {[info exists route_rounds] ? [list -droute_end_iter $route_rounds] : {}}]
 detailed_route -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/route_maze.log \

@@ -13,6 +13,64 @@ proc before_global_route {} {
             $inst setPlacementStatus FIRM
         }
     }
+
+    # TRUNK TOPOLOGY
+    # At the stock alpha of 0.3 the router's trees keep wire short, not paths. clknet_5_22_0_core_clk
+    # reached its two far loads along 51 um of trunk that wound past every other load, and read
+    # 42.9 ps of slew routed against 29.7 ps placed (run make_signoff_r12). At 0.8 its global route
+    # reached them in 28 um, for 0.3% more wire over the block.
+    foreach net [$chip getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            set_routing_alpha -net [get_nets [$net getName]] 0.8
+        }
+    }
+}
+
+# TRUNK GUIDES AT THE PINS
+# The global router's guides below the trunk layers cover the whole routing cell (0.57 um square) at
+# each pin of a trunk net, and the detailed router used them to reach the pin along M3 and M4 from a
+# trunk run that passed up to half a cell away. Those guides are cut to each pin with 60 nm around
+# it. In run slice_trunk_guides, detailed routing from the global routes of make_signoff_r11 so
+# left 112.7 um of the trunk's wire off M5 and M6 instead of 158.6 um, with no router markers.
+set trunk_guide_margin_nm 60
+
+proc before_detailed_route {} {
+    global trunk_layers trunk_guide_margin_nm
+    set chip [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set margin [expr {round($trunk_guide_margin_nm * [$tech getDbUnitsPerMicron] / 1000.0)}]
+    set trunk_level [[$tech findLayer [lindex $trunk_layers 0]] getRoutingLevel]
+    set cut 0
+    set made 0
+    foreach net [$chip getNets] {
+        if {[$net getNonDefaultRule] eq "NULL"} continue
+        set pins [lmap iterm [$net getITerms] { $iterm getBBox }]
+        foreach guide [$net getGuides] {
+            set layer [$guide getLayer]
+            if {[$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] >= $trunk_level} continue
+            set box [$guide getBox]
+            set parts {}
+            foreach pin $pins {
+                set x_min [expr {max([$box xMin], [$pin xMin] - $margin)}]
+                set y_min [expr {max([$box yMin], [$pin yMin] - $margin)}]
+                set x_max [expr {min([$box xMax], [$pin xMax] + $margin)}]
+                set y_max [expr {min([$box yMax], [$pin yMax] + $margin)}]
+                if {$x_min < $x_max && $y_min < $y_max} { lappend parts [list $x_min $y_min $x_max $y_max] }
+            }
+            if {![llength $parts]} continue
+            set via_layer [$guide getViaLayer]
+            set congested [$guide isCongested]
+            set to_term [$guide isConnectedToTerm]
+            odb::dbGuide_destroy $guide
+            incr cut
+            foreach part $parts {
+                set new_guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$part] $congested]
+                $new_guide setIsConnectedToTerm $to_term
+                incr made
+            }
+        }
+    }
+    puts "route_steps: $cut trunk guides below [lindex $trunk_layers 0] cut to $made pin boxes"
 }
 
 # CHANNEL INPUT CHAINS
