@@ -25,6 +25,4 @@ set macro_clock_buffers {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set macro_clock_slew_ps 36
 
 # TIMING REPAIR AFTER THE TREE
-# The HBxp67 delay cells stay barred. They give 78 ps into 3 fF at SS, so hold buffers at the
-# ports broke the 60 ps limit.
 set hold_margin_ps 5
