@@ -88,7 +88,7 @@ $(foreach block,lxc_slice lxc,$(eval $(call block_stages,$(block))))
 # the drivers of the nets left near the slew limits, most of them by their SLVT twins. Router
 # markers that a step leaves are routed again from fresh guides. Those nets can come out over the
 # slew limit (a channel input delay cell at 67.6 ps in run make_signoff_r12), so the slice's slew
-# step runs once more after them.
+# step runs once more after them. A step that runs again logs under its name and its place in the list.
 eco_steps_lxc := eco eco_reroute eco_hold_cells eco_slew eco_reroute
 eco_steps_lxc_slice := eco_hold eco_slew eco_reroute eco_slew eco_reroute
 
@@ -116,7 +116,12 @@ $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def &: $(BUILD)/$(1)/5_routed.od
 else
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def &: $(BUILD)/$(1)/eco.sig $(BUILD)/$(1)/5_routed.odb
 	$(if $(filter eco,$(eco_steps_$(1))),,for view in odb def v spef; do cp $(BUILD)/$(1)/5_routed.$$$$view $(BUILD)/$(1)/6_final.$$$$view; done)
-	$(foreach step,$(eco_steps_$(1)),BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/$(step).log flow/$(step).tcl &&) true
+	position=0; ran=; for step in $(eco_steps_$(1)); do \
+	  position=$$$$((position + 1)); log=$$$$step; \
+	  case " $$$$ran " in *" $$$$step "*) log=$$$${step}_$$$$position;; esac; \
+	  ran="$$$$ran $$$$step"; \
+	  BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/$$$$log.log flow/$$$$step.tcl || exit 1; \
+	done
 endif
 
 # The klayout technology finds its LEFs from the DEF's folder, so it is written there at run time.
