@@ -184,12 +184,10 @@ yet, the row says so.
      - serious
      - Trunk wires keep twice the kit's spacing at the kit's width.
      - ``slice_route_rect_only``. The slice routes with no markers under this
-       rule, and the trunk-layer report finds every trunk net under it, but
-       only 94.1% of its wire on M5 and M6 (run ``make_signoff_r11``). Most
-       of the rest lies at the trunk loads' pins, inside the routing cell
-       that the guides below M5 cover; with those guides cut to the pins the
-       slice routed at 96.1% (run ``make_signoff_r12``), but missed hold and
-       slew elsewhere, so the share stays open in the pending list.
+       rule, and the trunk-layer report finds every trunk net under it.
+       With the guides below M5 cut to the trunk loads' pins, where most of
+       the wire off M5 and M6 lay, the trunk share is 95.3% (run
+       ``make_signoff_r13``; 94.1% in run ``make_signoff_r11``).
    * - 24
      - Each tile-buffer macro draws about 10 mA through its M4 supply stripes,
        and the core straps every 5.4 um crossed it once or twice, so the

@@ -503,6 +503,13 @@ Note the following when the views are used at the chip:
   alone, without the port budgets and drivers of the mode constraints, which
   would add their delay to every arc. The top's views time each channel port
   through the slice's own view, and each ring port against ``ring_clk``.
+* The slice's Liberty views carry no derate in their setup and hold arcs.
+  ``write_timing_model`` wrote the same view with the long-life derates
+  loaded and without them (run ``make_signoff_r13``), so a check at a slice
+  pin misses the 1.10 late and 0.95 early derates on the slice's own cells.
+  The setup arc on ``rst_n`` read 210.1 ps where the derated path needs
+  256.2 ps. Paths into the slices must be judged by flat timing of both
+  netlists (``make flat-timing``), which applies the derates.
 * In the hand-off SDC each port budget is referenced to one register clock
   pin at the clock's mean arrival
   (``u_spine2.job_data[3]$_DFF_P_/CLK`` for ``core_clk`` and
@@ -515,8 +522,10 @@ Status
 The slice passes ``signoff`` in full. The top passes every check of
 ``signoff`` but the drop and one DRC rule, both open as faults of the
 command, with our own stand-ins passing. The slice's trunk share misses
-(94.1%), and the top's passes (95.8%). The README, section Open items, lists
-every open item.
+(94.1%), and the top's passes (95.8%). The flow on main closes the slice's
+trunk share, but its run ``make_signoff_r13`` failed flat timing at -23.2 ps
+on slice 3's reset, for the views' missing derates above, and is not
+released. The README, section Open items, lists every open item.
 
 .. list-table::
    :header-rows: 1

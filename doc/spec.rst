@@ -465,9 +465,8 @@ the 30 um diameter are still parted, and the tree builder's dummy loads are
 left out, since they clock nothing. The top then has 253 trunk loads instead
 of 303, and routed at 95.8% (run ``top_clusters_28``).
 
-The slice keeps leaves of up to 20 registers for now, with 94.1% on M5 and
-M6. Larger leaves cut its trunk loads (363 at 24), but no size has yet given
-a slice that closes:
+The slice keeps leaves of up to 20 registers. Larger leaves cut its trunk
+loads (363 at 24), but no size gave a slice that closes:
 
 * At 24 the slice routed at 94.99%, 0.1 um short of the share, and its ECO
   then left 180 router markers that two reroute rounds did not clear (run
@@ -475,6 +474,24 @@ a slice that closes:
 * At 26 and 28 the incremental global route after the route stage's second
   setup repair overflowed (runs ``slice_clusters_26`` and
   ``slice_clusters_28``).
+
+The cost of each load was the lever instead. Where the trunk's M5 run lies
+beside a load's pin rather than over it, the detailed router joined the two
+along M3 and M4 (0.45 um a pin, against 0.17 um over the pin), because the
+global router's guides below M5 cover the whole 0.57 um routing cell at each
+pin (run record ``slice_trunk_guides``). The slice's route stage therefore
+cuts the trunk nets' guides on M2 to M4 to each pin with 60 nm around it
+before detailed routing, which took the slice from 94.1% to 96.1% (run
+``make_signoff_r12``).
+
+The trunk nets' global routes are built at a Prim-Dijkstra alpha of 0.8
+instead of the router's 0.3, which favours short paths from the driver over
+short wire. At 0.3 one trunk net reached its two far loads along 51 um of
+wire that wound past its other eight, and read 42.9 ps routed against 29.7 ps
+placed. At 0.8 its worst load reads 35.5 ps, and the worst trunk net after
+the ECO 37.5 ps. The share then came to 95.3% (run ``make_signoff_r13``), so
+the higher alpha cost 0.8 points of it, and the slice keeps only 0.3 points
+of margin (about 9 um of wire off M5 and M6).
 
 Power
 -----

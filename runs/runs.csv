@@ -104,3 +104,6 @@ make_signoff_r12 (lxc_slice),sign-off (SIGNOFF FAIL: hold -0.54 ps at FF and one
 make_signoff_r12 (lxc),ECO (stopped: eco_slew does not look up a slice pin in its slew report; routed WNS +0.15 ps at SS),0.1,0.0,3.1,0,0,3404
 slice_hold_margin_8,sign-off (SIGNOFF FAIL: 13 data slew pins over at SS from channel input delay cells; hold +2.9 ps at FF; trunk 95.9%; clock slew 39.3 ps),15.9,0.0,2.9,0,0,7232
 top_ir_retry,sign-off (--only ir on the databases of make_signoff_r11: drop 4.2526% VDD and 5.004% VSS; the tool rows' figures),,,,,,
+slice_eco_hold,sign-off (SIGNOFF PASS; make_signoff_r12's routed slice with the hold step and a second slew step; not recorded),14.9,0.0,5.0,0,0,7204
+make_signoff_r13 (lxc_slice),sign-off (SIGNOFF PASS; release bars pass; trunk 95.3%; clock slew 37.5 ps),15.0,0.0,3.7,0,0,7213
+make_signoff_r13 (lxc),sign-off (SIGNOFF OPEN: ir and drc open on tool rows; flat timing fails at -23.2 ps on slice 3's reset),30.5,0.0,4.9,0,0,3477

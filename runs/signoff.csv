@@ -1,30 +1,30 @@
 name,figure,value
 lxc,bench_lines_per_cycle,0.953
 lxc,bench_turnaround_cycles,10
-lxc,cell_area_um2,3436.42
+lxc,cell_area_um2,3476.72
 lxc,core_area_um2,185181
 lxc,die_area_um2,187083
 lxc,excepted_endpoints,422
 lxc,exceptions,10
-lxc,hold_slack_ns,0.003746
+lxc,hold_slack_ns,0.004937
 lxc,max_delays_ns,1
 lxc,period_ns,1
-lxc,power_mw,512.4
-lxc,setup_slack_ns,0.094811
+lxc,power_mw,512.503
+lxc,setup_slack_ns,0.030455
 lxc,synth_cells,12131
 lxc,timed_endpoints,23488
-lxc,wire_length_um,274600
+lxc,wire_length_um,270789
 lxc_slice,bench_lines_per_cycle,0.953
 lxc_slice,bench_turnaround_cycles,10
-lxc_slice,cell_area_um2,7200.27
+lxc_slice,cell_area_um2,7212.9
 lxc_slice,core_area_um2,16917.5
 lxc_slice,die_area_um2,17490.4
 lxc_slice,excepted_endpoints,16
 lxc_slice,exceptions,4
-lxc_slice,hold_slack_ns,0.000216
+lxc_slice,hold_slack_ns,0.003654
 lxc_slice,period_ns,1
-lxc_slice,power_mw,123.995
-lxc_slice,setup_slack_ns,0.016482
+lxc_slice,power_mw,124.004
+lxc_slice,setup_slack_ns,0.015019
 lxc_slice,synth_cells,36235
 lxc_slice,timed_endpoints,28104
-lxc_slice,wire_length_um,407509
+lxc_slice,wire_length_um,409258

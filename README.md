@@ -10,44 +10,52 @@ register ring node and the slice spines. The design is built on ASAP7 at
 
 ![Placed top: the four slices along the south edge, the format-table macros and the top logic in the strip under the notch and at the south end of the north-west quarter](runs/lxc_place.png)
 
-The block is **not signed off**. Run `make_signoff_r11`, a `make signoff`
-from a clean checkout of commit b534c3c at 8 threads, rebuilt both levels
-with every step run by make. The slice reads **SIGNOFF PASS**. The top reads
-**SIGNOFF OPEN**: it passes every check of `signoff` except the two rows that
-stand open for faults of the command (the drop fed at one point of each slice
-pin, and the DRC deck that does not see the tile-buffer macros' pins inside
-the slice), and our own stand-ins for those rows pass. Among our own scripts
-only the slice's trunk share misses (94.1% against 95%); the rest pass, the
-top's trunk share at 95.8%. Every miss stands in `signoff/pending`. This is
-release 1.0 (below). Its trunk miss has a found cause and a fix that routes
-the slice at 96.1% (run `make_signoff_r12`), which is not in the release
-since that run's slice missed hold and slew elsewhere (open items).
+The block is **not signed off**. Release 1.0 (commit b534c3c, run
+`make_signoff_r11`) stands: the slice reads **SIGNOFF PASS**, the top
+**SIGNOFF OPEN** on the two rows that stand open for faults of the command
+(the drop fed at one point of each slice pin, and the DRC deck that does not
+see the tile-buffer macros' pins inside the slice), with our own stand-ins
+for those rows passing, and among our own scripts only the slice's trunk
+share misses (94.1% against 95%).
+
+The flow on main has since closed the slice's trunk share. Run
+`make_signoff_r13`, a `make signoff` from a clean checkout of commit af4ba2f
+at 8 threads, gave **SIGNOFF PASS** at the slice (the release bars too) with
+its trunk at 95.3%, and at the top **SIGNOFF OPEN** on the same two rows.
+But our flat timing across both levels failed there: -23.2 ps of setup at SS
+on slice 3's reset, a path that the top read at +30.5 ps through the slice's
+Liberty view, because the view writer leaves the derates out of the slice's
+check arcs (open items). Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
 Timing, power and drop figures rest on the typical-only SRAM models, so
 they are estimates.
 
-| Target | Limit | Measured | Run |
+The release column gives run `make_signoff_r11` (commit b534c3c), the main
+column run `make_signoff_r13` (commit af4ba2f); the bench figures come from
+the testbench's `turnaround` and `workload` runs.
+
+| Target | Limit | Release 1.0 | Main |
 |---|---|---|---|
-| Core clock, slice, SS 0.63 V 100 C, derates and uncertainty | 1.0 ns | setup +16.5 ps, extracted, every corner and mode met | `make_signoff_r11` |
-| Core clock, top | 1.0 ns | met at every corner and mode (setup +94.8 ps at SS); flat across the hierarchy +42.4 ps at SS | `make_signoff_r11` |
-| Hold at SS and FF | met | slice: worst +0.22 ps at FF; top: +3.7 ps at FF; flat 20.9 ps at SS, 2.9 ps at FF | `make_signoff_r11` |
-| Routing, DRC, LVS | clean | slice: no router markers, `drc` and `lvs` pass; top: no router markers, `lvs` and `routing` pass, `drc` fails only on M4 via pads inside the slice, where the deck does not see the tile-buffer macros' pins (a `tool:` row; our stand-in passes) | `make_signoff_r11` |
-| Ring clock, asynchronous | 100 MHz | met at the top, crossings pass | `make_signoff_r11` |
-| Max transition, data | 60 ps | none over at any corner at either level (slice worst 58.7 ps at SS) | `make_signoff_r11` |
-| Max transition, clock | 40 ps | none over at either level (slice worst 39.8 ps, top 37.7 ps, both at SS) | `make_signoff_r11` |
-| Clock trunks on M5-M6 (slice), M6-M7 (top) | at least 95% | **slice 94.1%**, top 95.8%; slice 96.1% with the trunk guides cut at the pins, a flow not in release 1.0 | `make_signoff_r11`; `make_signoff_r12` |
-| Skew across the hierarchy | 100 ps | 48.9 ps at SS, 47.0 ps at FF (flat timing, spread of the late arrivals) | `make_signoff_r11` |
-| Channel ports, ring ports | 400 ps, 4.5 ns | in the constraints, met at the top; the slice takes 0.52 ns of the channel budget | `make_signoff_r11` |
-| SLVT share | at most 32% | slice 7.2%, top 8.6% | `make_signoff_r11` |
-| Slice utilization | 52% within 2 points | 52.8% routed, 114.0 x 153.4 um | `make_signoff_r11` |
-| Channels between slices | at most 12 um | 10.08, 9.94 and 10.08 um | `make_signoff_r11` |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.37% VDD, 0.32% VSS; top 4.25% and 5.00% in `signoff`, which feeds each slice pin at one point, and 1.11% VDD, 1.31% VSS in our own analysis with the pins cut at the slice's straps | `make_signoff_r11` |
-| Tile turnaround | at most 11 cycles | 10 cycles | bench `turnaround` |
-| Throughput, 24-cycle read latency | at least 0.92 lines per cycle | 0.953 | bench `workload` |
-| Cells, synthesis | planned 36,500 a slice, 12,500 top | 36,235 a slice, 12,131 top | `make_signoff_r11` |
-| Cells as placed | about 122,000 in all (first estimate) | 51,926 a slice and 25,357 in the top, 233,061 in all; after routing and the ECO 54,090 a slice and 29,589 in the top, 245,949 in all (fill, decap and taps left out); 66 macros | `make_signoff_r11` |
+| Core clock, slice, SS 0.63 V 100 C, derates and uncertainty | 1.0 ns | setup +16.5 ps, extracted, every corner and mode met | setup +15.0 ps, every corner and mode met |
+| Core clock, top | 1.0 ns | met at every corner and mode (setup +94.8 ps at SS); flat across the hierarchy +42.4 ps at SS | met in `signoff` (+30.5 ps at SS); **flat across the hierarchy -23.2 ps at SS** on slice 3's reset |
+| Hold at SS and FF | met | slice: worst +0.22 ps at FF; top: +3.7 ps at FF; flat 20.9 ps at SS, 2.9 ps at FF | slice +3.65 ps at FF; top +4.9 ps at FF; flat 22.3 ps at SS, 1.0 ps at FF |
+| Routing, DRC, LVS | clean | slice: no router markers, `drc` and `lvs` pass; top: no router markers, `lvs` and `routing` pass, `drc` fails only on M4 via pads inside the slice, where the deck does not see the tile-buffer macros' pins (a `tool:` row; our stand-in passes) | as release 1.0, with 2,928 such M4 markers at the top (2,884 before); the stand-in passes |
+| Ring clock, asynchronous | 100 MHz | met at the top, crossings pass | met, crossings pass |
+| Max transition, data | 60 ps | none over at any corner at either level (slice worst 58.7 ps at SS) | none over in `signoff` at either level |
+| Max transition, clock | 40 ps | none over at either level (slice worst 39.8 ps, top 37.7 ps, both at SS) | slice worst 37.5 ps, top 38.8 ps, both at SS |
+| Clock trunks on M5-M6 (slice), M6-M7 (top) | at least 95% | **slice 94.1%**, top 95.8% | slice 95.3%, top 95.7% |
+| Skew across the hierarchy | 100 ps | 48.9 ps at SS, 47.0 ps at FF (flat timing, spread of the late arrivals) | 75.7 ps at SS, 59.8 ps at FF |
+| Channel ports, ring ports | 400 ps, 4.5 ns | in the constraints, met at the top; the slice takes 0.52 ns of the channel budget | as release 1.0 |
+| SLVT share | at most 32% | slice 7.2%, top 8.6% | slice 7.5%, top 8.4% |
+| Slice utilization | 52% within 2 points | 52.8% routed, 114.0 x 153.4 um | 52.9% |
+| Channels between slices | at most 12 um | 10.08, 9.94 and 10.08 um | the same |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.37% VDD, 0.32% VSS; top 4.25% and 5.00% in `signoff`, which feeds each slice pin at one point, and 1.11% VDD, 1.31% VSS in our own analysis with the pins cut at the slice's straps | slice 0.37% VDD, 0.32% VSS; top 4.25% and 5.00% in `signoff`, 1.09% VDD and 1.33% VSS in our own analysis |
+| Tile turnaround | at most 11 cycles | 10 cycles | 10 cycles |
+| Throughput, 24-cycle read latency | at least 0.92 lines per cycle | 0.953 | 0.953 |
+| Cells, synthesis | planned 36,500 a slice, 12,500 top | 36,235 a slice, 12,131 top | the same netlists |
+| Cells as placed | about 122,000 in all (first estimate) | 51,926 a slice and 25,357 in the top, 233,061 in all; after routing and the ECO 54,090 a slice and 29,589 in the top, 245,949 in all (fill, decap and taps left out); 66 macros | 51,926 a slice and 25,221 in the top as placed, 232,925 in all; 66 macros |
 
 The slice is about twice the first estimate of 27,000 cells. Synthesis
 already gives 36,235 (6,310 flip-flops, and the crossbar's and rotator's
@@ -96,14 +104,18 @@ over a tile-buffer macro's supply pin), the scan shift simulation of every
 chain on the final databases and the four-state reset simulation. It fails
 unless `signoff` gives SIGNOFF PASS at both levels and every script
 passes. It takes hours and runs outside CI. From a clean checkout of
-commit b534c3c it ran end to end in 4 hours 19 minutes on 8 threads (run
-`make_signoff_r11`, below). Each level's verdict and figures go into
-`runs/signoff.csv`. The ECO stage ends at both levels with a step that repairs the
+commit af4ba2f it ran end to end in 2 hours 39 minutes on 8 threads (run
+`make_signoff_r13`), and from commit b534c3c in 4 hours 19 minutes beside
+other runs (run `make_signoff_r11`, below). Each level's verdict and figures go into
+`runs/signoff.csv`. The slice's ECO stage starts with a hold repair on the
+extracted database that adds buffers only at the endpoints under its margin
+(`flow/eco_hold.tcl`). The ECO stage ends at both levels with a step that repairs the
 drivers of the nets left near the slew limits on the extracted wires
 (`flow/eco_slew.tcl`: the SLVT twin first, which keeps its wires, then
 larger sizes, a copy of a buffer that misses at every size, and a buffer
 after a gate with no larger size) and a reroute of the nets that the router
-leaves marked. `NO_ECO=<level>` still makes a level's routed views its final
+leaves marked; the slice runs that step and the reroute twice, since the
+first reroute can leave a net over the limit. `NO_ECO=<level>` still makes a level's routed views its final
 ones. The maximum transition on data nets is set in the SDC and judged by
 `signoff`'s electrical check, so no script of our own covers it.
 
@@ -145,12 +157,10 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 kit under
 ## Release 1.0
 
 Release 1.0 is the design of commit b534c3c, and it is **not signed off**.
-The commits after it change documents, run records, the reasons given in
-the pending list and the `ci` target, and add a report script
-(`scripts/trunk_pins.tcl`) and the trial script of one run record. Two
-commits changed the slice's route stage for the trunk share, and a third
-took them out again (run record `slice_trunk_guides`), so the flow and
-every design file are those of commit b534c3c. Its
+Its RTL, constraints, long-life set-up and sign-off configurations are
+those of main. Main's flow differs in the slice's route and ECO stages, the
+top's ECO slew step and the ECO logs (run `make_signoff_r13`, above), and
+main adds a report script (`scripts/trunk_pins.tcl`). Release 1.0's
 `make signoff` ran from a clean clone at 8 threads, with no step by hand, in
 4 hours 19 minutes (run `make_signoff_r11`), and ended with `make signoff: failed:
 signoff-lxc own-checks`, for the two `tool:` rows and the slice's trunk share
@@ -172,8 +182,11 @@ What is closed: every check of `signoff` at the slice, every check of
 `signoff` at the top but the two `tool:` rows, and every own script but the
 slice's trunk share. What is open:
 
-- The slice's trunk share, 94.1% against 95%, which larger leaf clusters
-  have not closed (below).
+- The slice's trunk share, 94.1% against 95%. Main's flow closes it
+  (95.3%, run `make_signoff_r13`).
+- The slice's Liberty views, written as main writes them, carry no derate
+  in their check arcs (found in run `make_signoff_r13`, open items). Release
+  1.0's flat timing, which applies the derates, passed at +42.4 ps.
 - `lxc:ir:drop/VDD` and `lxc:ir:drop/VSS`, `tool:` rows: `signoff` feeds
   each slice's supply pin at one node, and reads 4.25% and 5.00%. Our own
   analysis with the pins cut at the slice's straps (`make ir-spread-lxc`)
@@ -190,38 +203,38 @@ runs read the run's databases from the project's own checkout, so that
 
 ## Open items
 
-- The slice's trunk share: 94.1% against 95%. Most of the wire off M5 and
-  M6 lies at the trunk loads' input pins: the global router's guides below
-  M5 cover the whole 0.57 um routing cell at each pin, and where the trunk's
-  M5 drop ends beside the pin the detailed router joins them along M3 and M4
-  (0.45 um a pin, against 0.17 um where the drop ends over the pin; our
-  report `scripts/trunk_pins.tcl` splits the wire so). Cutting those guides
-  to the pins before detailed routing routed the slice at 96.1% with no
-  router markers (runs `slice_trunk_guides` and `make_signoff_r12`), but in
-  `make_signoff_r12` the slice then failed `signoff` on hold at FF (0.54 ps
-  short on `job_data[7]`, the path that held +0.22 ps in release 1.0) and on
-  one channel input delay cell at 67.6 ps, and our clock-slew check on
-  `clknet_5_22_0_core_clk` at 42.9 ps, whose placement estimate is 29.7 ps.
-  With an 8 ps hold margin as well (run `slice_hold_margin_8`), hold (+2.9
-  ps) and that clock net (39.3 ps) met and the trunk stayed at 95.9%, but
-  the channel input delay cells left 13 pins over the data slew limit
-  (worst 100.7 ps, at an HB3 cell placed 14 um from its register in the
-  crowded ingress corner). The cut was taken out
-  again and waits for fixes to those misses. Fewer
-  trunk loads (leaves of 24, 26 and 28, run records `trunk_clusters` and
-  `make_signoff_r9`) and loads moved onto the tracks (run
-  `slice_trunk_on_tracks`, 94.50%) did not close it. The row stays in
-  `signoff/pending`.
+- Flat timing across both levels (`flat_timing_lxc` in `signoff/pending`):
+  -23.2 ps of setup at SS in run `make_signoff_r13`, on the five paths from
+  `u_spine3.u_reset_pipe.stage_n[1]` into slice 3's registers. The top read
+  the same path at +30.5 ps through the slice's Liberty view, and so did
+  `signoff`, which times the top by the view as given. The view's setup arc
+  on `rst_n` is 210.1 ps; the slice's own path with the derates needs 256.2
+  ps. `write_timing_model` writes the same view with the long-life derates
+  loaded and without them, so no check arc at a slice pin carries the
+  slice's derates (run record `make_signoff_r13`). Release 1.0's views were
+  written the same way, and its flat timing passed by 42.4 ps. The slice's
+  new hold step put a buffer on `rst_n` (the arc rose from 177.8 to 210.1
+  ps), and the top's reset path runs 560 ps from a register some 250 um from
+  slice 3. The fixes, not yet made: check arcs taken from a timing run with
+  the derates loaded, and the reset pipeline's last stage placed beside each
+  slice's `rst_n` pin.
+- The slice's trunk share is closed on main: the trunk guides below M5 are
+  cut to the trunk loads' pins before detailed routing, where most of the
+  wire off M5 and M6 lay (run record `slice_trunk_guides`), and the trunk
+  nets' global routes are built at a Prim-Dijkstra alpha of 0.8 for their
+  slew (95.3% in run `make_signoff_r13`, 94.1% in release 1.0). The hold and
+  slew misses that the cut first brought (run `make_signoff_r12`) are
+  repaired by the slice's ECO stage on the extracted database (run record
+  `slice_eco_hold`). The share keeps 0.3 points of margin.
 - `tool:` rows in `signoff/pending`: the top's drop, where `signoff` feeds
   each slice pin at one point, and the top's DRC on the slice's via pads over
   the tile-buffer macros, whose pins the deck does not see inside the slice's
   GDS. Both were tried again with `signoff` 1.6d on the databases of run
   `make_signoff_r8` (run record `top_tool_rows_retry`) and in runs
-  `top_signoff_r9` and `make_signoff_r11`, and the drop once more on the
-  databases of `make_signoff_r11` (run `top_ir_retry`, `signoff --only ir`),
-  with the same figures. The DRC row was not run again there, since neither
-  the command (1.6d) nor the database had changed since `make_signoff_r11`
-  judged it the same day. Our own drop analysis
+  `top_signoff_r9`, `make_signoff_r11` and `make_signoff_r13`, and the drop
+  once more on the databases of `make_signoff_r11` (run `top_ir_retry`,
+  `signoff --only ir`), with the same figures (2,928 M4.W.3 markers in
+  `make_signoff_r13`, against 2,884 before). Our own drop analysis
   (`make ir-spread-lxc`) and `make drc-standin-lxc` stand in for them and
   pass.
 - The top's Liberty views give a `core_clk` clock-tree path whose minimum lies
@@ -229,19 +242,23 @@ runs read the run's databases from the project's own checkout, so that
   they carry no usable insertion delay; the integration notes give it from
   flat timing. The maximum matches the arrival at the slices' clock pins and
   the minimum the top's earliest registers; the view writer was not traced.
-- The ECO slew step (`flow/eco_slew.tcl`) stops when the timer's slew report
-  names a pin of a slice instance: at the top of run `make_signoff_r12`,
-  built on other slice views, it could not look up `u_slice1/job_data[123]`
-  and ended the run. Release 1.0's top had no slew miss at a slice pin, so
-  the fault did not show there; it is not fixed.
+- The ECO slew step (`flow/eco_slew.tcl`) stopped the top of run
+  `make_signoff_r12` on a slice instance's pin (`u_slice1/job_data[123]`).
+  It now looks such a pin up by its plain name, which found that pin on the
+  routed top of `make_signoff_r12` in a scratch session. The top of
+  `make_signoff_r13` had no slew miss at a slice pin, so the step did not
+  meet one in a flow run.
 - The surviving mutants and the checks not yet run are listed in the
   verification notes.
 - The documents were read once more for wording before release 1.0, the
   scripts only read: about half of their comments explain where a label
-  would do, some blocks repeat across the check scripts and the ECO steps,
-  and the delay-cell comment in `flow/lxc_slice/clock.tcl` is stale (the hold
-  repair does use the HB2 and HB3 delay cells; the 78 ps figure is HB4's).
-  Any script edit means a new clean run, so they change with the next flow
-  change.
+  would do, and some blocks repeat across the check scripts and the ECO
+  steps. Only the stale delay-cell comment in `flow/lxc_slice/clock.tcl` was
+  taken out, with the flow of run `make_signoff_r13`.
+- The hold step's own figures file (`eco_report.txt`) keeps its marker count
+  when the reroute after it finds none to route, so the slice's file read 61
+  markers in run `slice_eco_hold` where the final database had none. The
+  step logs give the final count.
 
-The results above describe commit b534c3c (run `make_signoff_r11`).
+The release column describes commit b534c3c (run `make_signoff_r11`), the
+main column commit af4ba2f (run `make_signoff_r13`).
