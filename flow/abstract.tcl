@@ -41,7 +41,74 @@ if {[file exists $spef]} {
 }
 
 # VIEWS
-write_timing_model -library_name ${block}_$corner $out_dir/${block}_$corner.lib
+set view $out_dir/${block}_$corner.lib
+write_timing_model -library_name ${block}_$corner $view
+
+# DERATED CHECK ARCS
+# write_timing_model leaves the timing derates out. It wrote the slice's view byte for byte the same
+# with the long-life derates loaded and without them, and the top then read slice 3's reset 46 ps
+# better than flat timing did (run make_signoff_r13). Each setup and hold value of the view is
+# measured again here as the slack at its input with the derates in force, and written over. The
+# delay arcs stay, since the level above derates them as cell delays.
+set file [open $view]
+set lines [split [read $file] "\n"]
+close $file
+set checked [dict create]
+foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+    if {[regexp {related_pin : "([^"]+)"} $line -> related]} continue
+    if {[regexp {timing_type : (setup|hold)_rising;} $line]} {
+        dict lappend checked $related $pin
+    }
+}
+# One clock at a time, since a port's slack is its worst over every clock that launches from it.
+set measured [dict create]
+foreach related [dict keys $checked] {
+    set clock [get_clocks $related]
+    set period [get_property $clock period]
+    set ports {}
+    foreach pin [lsort -unique [dict get $checked $related]] {
+        set port [get_ports -quiet $pin]
+        if {[llength $port] != 1} { error "abstract: the view's pin $pin is no port of $block" }
+        lappend ports $port
+    }
+    set_input_delay 0 -clock $clock $ports
+    foreach port $ports {
+        set pin [get_full_name $port]
+        foreach transition {rise fall} {
+            dict set measured $pin,$related,setup,$transition [expr {$period - [get_property $port slack_max_$transition]}]
+            dict set measured $pin,$related,hold,$transition [expr {-[get_property $port slack_min_$transition]}]
+        }
+    }
+    unset_input_delay -clock $clock $ports
+}
+set kept {}
+set patched 0
+set type ""
+set transition ""
+foreach line $lines {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    regexp {related_pin : "([^"]+)"} $line -> related
+    if {[regexp {timing_type : (\w+);} $line -> timing_type]} {
+        set type [expr {$timing_type eq "setup_rising" ? "setup" : ($timing_type eq "hold_rising" ? "hold" : "")}]
+    }
+    if {$type ne "" && [regexp {(rise|fall)_constraint\((\w+)\)} $line -> transition template]} {
+        if {$template ne "scalar"} { error "abstract: $pin has a $template $type table, not a scalar" }
+    } elseif {$type ne "" && $transition ne "" && [regexp {^(\s*)values\(} $line -> indent]} {
+        set key $pin,$related,$type,$transition
+        if {![dict exists $measured $key]} { error "abstract: $pin was not measured against $related" }
+        set value [dict get $measured $key]
+        if {abs($value) > 1e6} { error "abstract: no $type path from $pin ($transition) to $related" }
+        set line [format {%svalues("%.5f");} $indent $value]
+        set transition ""
+        incr patched
+    }
+    lappend kept $line
+}
+set file [open $view w]
+puts -nonewline $file [join $kept "\n"]
+close $file
+puts "abstract: $patched setup and hold values of [expr {[dict size $measured] / 4}] input and clock pairs measured with the derates"
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/$block.lef
 }
