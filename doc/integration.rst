@@ -503,13 +503,19 @@ Note the following when the views are used at the chip:
   alone, without the port budgets and drivers of the mode constraints, which
   would add their delay to every arc. The top's views time each channel port
   through the slice's own view, and each ring port against ``ring_clk``.
-* The slice's Liberty views carry no derate in their setup and hold arcs.
-  ``write_timing_model`` wrote the same view with the long-life derates
-  loaded and without them (run ``make_signoff_r13``), so a check at a slice
-  pin misses the 1.10 late and 0.95 early derates on the slice's own cells.
-  The setup arc on ``rst_n`` read 210.1 ps where the derated path needs
-  256.2 ps. Paths into the slices must be judged by flat timing of both
-  netlists (``make flat-timing``), which applies the derates.
+* Release 1.0's Liberty views carry no derate in their setup and hold
+  arcs. ``write_timing_model`` wrote the same view with the long-life
+  derates loaded and without them (run ``make_signoff_r13``), so a check at
+  a slice pin misses the 1.10 late and 0.95 early derates on the slice's
+  own cells. The setup arc on ``rst_n`` read 210.1 ps where the derated path
+  needs 256.2 ps. Paths into the slices must be judged by flat timing of
+  both netlists (``make flat-timing``), which applies the derates. The flow
+  on main measures every check arc of a view again with the derates in
+  force (run record ``top_derated_views``).
+* The channel budgets count from the mean clock arrival at the registers.
+  The top's analysis takes the mean over its own registers, flat timing the
+  mean over both levels, which was 29.6 ps later at SS in run
+  ``top_derated_views``. The hand-off SDC names the top's.
 * In the hand-off SDC each port budget is referenced to one register clock
   pin at the clock's mean arrival
   (``u_spine2.job_data[3]$_DFF_P_/CLK`` for ``core_clk`` and

@@ -107,3 +107,4 @@ top_ir_retry,sign-off (--only ir on the databases of make_signoff_r11: drop 4.25
 slice_eco_hold,sign-off (SIGNOFF PASS; make_signoff_r12's routed slice with the hold step and a second slew step; not recorded),14.9,0.0,5.0,0,0,7204
 make_signoff_r13 (lxc_slice),sign-off (SIGNOFF PASS; release bars pass; trunk 95.3%; clock slew 37.5 ps),15.0,0.0,3.7,0,0,7213
 make_signoff_r13 (lxc),sign-off (SIGNOFF OPEN: ir and drc open on tool rows; flat timing fails at -23.2 ps on slice 3's reset),30.5,0.0,4.9,0,0,3477
+top_derated_views (lxc),sign-off (top rebuilt on make_signoff_r13's slice with derated view check arcs; not a make result; SIGNOFF FAIL on record alone (cell area 2.6% over the recorded) with ir and drc open on tool rows; flat timing -1.8 ps at SS on ch3_wr_ready),30.5,0.0,4.9,0,0,3566

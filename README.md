@@ -25,7 +25,11 @@ its trunk at 95.3%, and at the top **SIGNOFF OPEN** on the same two rows.
 But our flat timing across both levels failed there: -23.2 ps of setup at SS
 on slice 3's reset, a path that the top read at +30.5 ps through the slice's
 Liberty view, because the view writer leaves the derates out of the slice's
-check arcs (open items). Every miss stands in `signoff/pending`.
+check arcs. Main now measures those arcs again with the derates. A top
+rebuilt on such views from the same slice (run `top_derated_views`, not a
+`make` result) read -1.8 ps in flat timing, on a channel input whose budget
+the two analyses count from different mean arrivals (open items). Every
+miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -87,7 +91,8 @@ the scan shift simulation of its chains and the four-state reset simulation,
 each check also on a damaged input that it must refuse. The slice's
 function run goes beside the other checks, which run in order. It took 12.7
 minutes alone from a clean checkout of commit 3a7661f with an empty HOME on
-8 threads, and 15.1 minutes from commit a5e22bf beside a `make signoff` run;
+8 threads, 15.1 minutes from commit a5e22bf beside a `make signoff` run and
+16.1 minutes from commit 7034666 beside a `signoff` run of the top;
 in one line, as before commit a5e22bf, it took 28.5 minutes alone.
 
 `make signoff` builds every level to GDS through the clock tree, routing and
@@ -159,7 +164,8 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 kit under
 Release 1.0 is the design of commit b534c3c, and it is **not signed off**.
 Its RTL, constraints, long-life set-up and sign-off configurations are
 those of main. Main's flow differs in the slice's route and ECO stages, the
-top's ECO slew step and the ECO logs (run `make_signoff_r13`, above), and
+top's ECO slew step and the ECO logs (run `make_signoff_r13`, above), and in
+the check arcs of the timing views (run `top_derated_views`), and
 main adds a report script (`scripts/trunk_pins.tcl`). Release 1.0's
 `make signoff` ran from a clean clone at 8 threads, with no step by hand, in
 4 hours 19 minutes (run `make_signoff_r11`), and ended with `make signoff: failed:
@@ -184,9 +190,9 @@ slice's trunk share. What is open:
 
 - The slice's trunk share, 94.1% against 95%. Main's flow closes it
   (95.3%, run `make_signoff_r13`).
-- The slice's Liberty views, written as main writes them, carry no derate
-  in their check arcs (found in run `make_signoff_r13`, open items). Release
-  1.0's flat timing, which applies the derates, passed at +42.4 ps.
+- Its slice Liberty views carry no derate in their check arcs (found in
+  run `make_signoff_r13`, open items). Its flat timing, which applies the
+  derates, passed at +42.4 ps.
 - `lxc:ir:drop/VDD` and `lxc:ir:drop/VSS`, `tool:` rows: `signoff` feeds
   each slice's supply pin at one node, and reads 4.25% and 5.00%. Our own
   analysis with the pins cut at the slice's straps (`make ir-spread-lxc`)
@@ -215,9 +221,17 @@ runs read the run's databases from the project's own checkout, so that
   written the same way, and its flat timing passed by 42.4 ps. The slice's
   new hold step put a buffer on `rst_n` (the arc rose from 177.8 to 210.1
   ps), and the top's reset path runs 560 ps from a register some 250 um from
-  slice 3. The fixes, not yet made: check arcs taken from a timing run with
-  the derates loaded, and the reset pipeline's last stage placed beside each
-  slice's `rst_n` pin.
+  slice 3. `flow/abstract.tcl` now measures every setup and hold value of a
+  view again with the derates in force (the `rst_n` arc 256.3 ps). A top
+  rebuilt on such slice views from `make_signoff_r13`'s slice (run
+  `top_derated_views`) moved the reset paths out of the worst five and read
+  -1.8 ps, on `ch3_wr_ready` into slice 3's write-data registers, which the
+  top reads at +31.0 ps. The channel budget counts from the mean clock
+  arrival at the registers: the top takes the mean of its own registers,
+  flat timing that of both levels, 29.6 ps later. Which mean the budget
+  means, and so which analysis is right, is open; then a clean run. Placing
+  the reset pipeline's last stage beside each slice's `rst_n` pin would give
+  that path room as well, and is not done.
 - The slice's trunk share is closed on main: the trunk guides below M5 are
   cut to the trunk loads' pins before detailed routing, where most of the
   wire off M5 and M6 lay (run record `slice_trunk_guides`), and the trunk
@@ -261,4 +275,5 @@ runs read the run's databases from the project's own checkout, so that
   step logs give the final count.
 
 The release column describes commit b534c3c (run `make_signoff_r11`), the
-main column commit af4ba2f (run `make_signoff_r13`).
+main column commit af4ba2f (run `make_signoff_r13`), which main has changed
+since in its timing views (run `top_derated_views`) and the names of repeated ECO logs.
