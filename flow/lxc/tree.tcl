@@ -18,9 +18,11 @@ set macro_clock_slew_ps 36
 set clock_slew_margin_ps 36
 set clock_larger_buffers {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
-# The slice's channel registers sit at the early end of its latency window, so the top's registers
-# are balanced to a quarter of the way into it rather than to its middle.
-set clock_slice_target 0.25
+# The top's registers are balanced to the middle of the slice's latency window. Balanced to a
+# quarter of the way in, the top's register mean came 20 to 49 ps ahead of the slices' channel
+# registers (late arrivals at SS, run make_signoff_r13), where 30 ps are allowed, since the input
+# registers lie in the window's middle and the write-data registers in its late half.
+set clock_slice_target 0.5
 
 set chip [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
