@@ -107,12 +107,13 @@ flat-timing:
 	done; \
 	exit $$failed
 
-# The damaged copy puts 20 buffers ahead of slice 2's clock pin, so its registers lag the rest, and
-# the new nets have no parasitics.
+# The damaged copy puts 20 buffers ahead of slice 2's clock pin, so its registers lag the rest and
+# its channel registers the top's mean, and the new nets have no parasitics.
 flat-timing-refuses-damage:
 	! CORNER=SS MODE=func PARASITICS=extracted TOP=$(FINAL_lxc) SLICE=$(FINAL_lxc_slice) OUT=$(CHECKS)/damaged DAMAGE=tests/cases/flat_timing_damage.tcl \
 	  $(RUN_CHECK) flat_timing $(CHECKS)/damaged/flat_timing.log $(CHECK_STA) scripts/flat_timing.tcl
 	grep -q "^FAIL core_clk skew .* over the late arrivals at SS func, above 100 ps" $(CHECKS)/damaged/flat_timing.log
+	grep -q "^FAIL u_slice2 channel register .* from the top's mean at SS func, beyond 30 ps" $(CHECKS)/damaged/flat_timing.log
 	grep -q "^FAIL .* drivers with loads have no parasitics: .*clock_delay" $(CHECKS)/damaged/flat_timing.log
 
 # DROP WITH THE SLICE CURRENTS SPREAD

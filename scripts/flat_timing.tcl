@@ -208,4 +208,67 @@ foreach clock [all_clocks] {
     puts [format "flat_timing: %s: %s latest late minus earliest early arrival %.1f ps, not judged" $label $clock_name $mixed]
 }
 close $table
+
+# CHANNEL REGISTERS AGAINST THE TOP'S MEAN
+# The channel budgets count from the mean clock arrival at the top's own registers, as the top's
+# set-up takes it with the slices and macros left out, and each slice's channel registers must lie
+# within 30 ps of that mean. Each arrival is taken midway between early and late.
+set channel_limit_ps 30.0
+set top_arrivals {}
+set all_arrivals {}
+foreach pin [all_registers -clock_pins] {
+    if {"core_clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
+    set name [get_full_name $pin]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+        fail "no arrival at the register $name"
+        continue
+    }
+    lappend all_arrivals [expr {($late + $early) / 2}]
+    if {[string match u_slice*/* $name] || [get_property [get_cells -of_objects $pin] ref_name] in $macro_names} continue
+    lappend top_arrivals [expr {($late + $early) / 2}]
+}
+set channel_inputs {}
+set channel_outputs {}
+foreach port [get_ports ch*] {
+    if {[get_property $port direction] eq "input"} { lappend channel_inputs $port } else { lappend channel_outputs $port }
+}
+set channel_cells [dict create]
+foreach cell [concat [get_fanout -from $channel_inputs -flat -endpoints_only -only_cells] \
+    [get_fanin -to $channel_outputs -flat -startpoints_only -only_cells]] {
+    dict set channel_cells [get_full_name $cell] 1
+}
+if {[llength $top_arrivals] == 0} {
+    fail "the top has no registers with a clock arrival"
+} else {
+    set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+    set all_mean [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
+    puts [format "flat_timing: %s: core_clk mean arrival at the top's %d registers %.1f ps, at both levels' %d %.1f ps" \
+        $label [llength $top_arrivals] $top_mean [llength $all_arrivals] $all_mean]
+    foreach slice $slices {
+        set offsets {}
+        dict for {name pin} $sinks {
+            if {![string match $slice/* $name]} continue
+            if {![dict exists $channel_cells [get_full_name [get_cells -of_objects $pin]]]} continue
+            set late [get_property $pin arrival_max_rise]
+            set early [get_property $pin arrival_min_rise]
+            if {![string is double -strict $late] || ![string is double -strict $early]} continue
+            lappend offsets [list [expr {($late + $early) / 2 - $top_mean}] $name]
+        }
+        if {[llength $offsets] == 0} {
+            fail "$slice has no channel registers with a clock arrival"
+            continue
+        }
+        set offsets [lsort -real -index 0 $offsets]
+        lassign [lindex $offsets 0] first first_pin
+        lassign [lindex $offsets end] last last_pin
+        puts [format "flat_timing: %s: %s's %d channel registers %+.1f to %+.1f ps from the top's mean" $label $slice [llength $offsets] $first $last]
+        foreach {offset name} [list $first $first_pin $last $last_pin] {
+            if {abs($offset) > $channel_limit_ps} {
+                fail [format "%s channel register %s %+.1f ps from the top's mean at %s, beyond %.0f ps" $slice $name $offset $label $channel_limit_ps]
+            }
+        }
+    }
+}
 finish
