@@ -64,7 +64,10 @@ $(BUILD)/$(1)/place.sig: $(BUILD)/$(1)/floorplan.sig FORCE
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.sig $(BUILD)/$(1)/2_floorplan.odb
 	BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/place.log flow/place.tcl
 
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(or $(abstract_source_$(1)),3_place.odb) flow/abstract.tcl
+$(BUILD)/$(1)/abstract.sig: FORCE
+	flow/signature.sh $$@ flow/abstract.tcl
+
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(or $(abstract_source_$(1)),3_place.odb) $(BUILD)/$(1)/abstract.sig
 	for corner in SS TT FF; do \
 	  BLOCK=$(1) CORNER=$$$$corner SOURCE=$$< $(OPENROAD) -log $(BUILD)/$(1)/abstract_$$$$corner.log flow/abstract.tcl; \
 	done
