@@ -449,6 +449,29 @@ the builder's had 236, and the top's trunk share fell from 96.0% to 94.9%
 (run ``top_signoff_r8``). The leaves now take up to 28 registers, as
 described under Trunk share.
 
+Balance between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The channel budgets count from the mean clock arrival at the top's own
+registers, which is the reference that the top's constraints compute, since
+a slice is a macro there and its registers are hidden. The channel registers
+themselves lie inside the slices, so the top's tree must bring the slices'
+registers to that mean. After the tree is built, BUFx12 delay stages go ahead
+of the register tap (or ahead of the H-tree) until the top's register mean
+sits in the middle of the slice's register latency window, as the slice's
+timing view gives it. Each stage moves the balance by about 28 ps at SS.
+
+We first balanced to a quarter of the way into the window, on the belief
+that the channel registers sat at its early end. In run ``make_signoff_r13``
+the slices' input registers lay in the window's middle and the write-data
+registers in its late half, and flat timing put the channel registers 20 to
+49 ps after the top's mean (late arrivals at SS), against the 30 ps that
+this section allows. The channel inputs then needed hold buffers at the top
+(3,077 at CTS), and the two references for the budget, the top's mean and
+the mean over both levels, lay 25 to 30 ps apart. Flat timing now measures
+the offset of every slice's channel registers from the top's mean at each
+corner and fails beyond 30 ps.
+
 Trunk share
 ~~~~~~~~~~~
 
