@@ -85,17 +85,19 @@ yet, the row says so.
      - Each rail has its own 40 um bump grid, fed as 16 um footprints on M9.
        The split is 0.5% slice and 1.5% top.
      - The slice's ``ir`` passes at 0.37% and 0.32% (run
-       ``make_signoff_r11``). At the top ``signoff`` feeds each slice pin at
-       one point (a ``tool:`` row), and our own analysis passes at 1.11% and
-       1.31% (run ``make_signoff_r11``, row 37).
+       ``make_signoff_r14``). At the top ``signoff`` feeds each slice pin at
+       one point (a ``tool:`` row), and our own analysis passes at 1.16% and
+       1.36% (run ``make_signoff_r14``, row 37).
    * - 10
      - 80 ps left to the top cannot hold the channel port buffer, the trunk
        derate and the slice's clock offset.
      - serious
      - Slice channel budget 0.60 ns, leaving 200 ps in the top (0.52 ns
        since row 22).
-     - Flat timing across the hierarchy passes at SS and FF (run
-       ``make_signoff_r11``: setup +42.4 ps, hold 2.9 ps).
+     - Flat timing across the hierarchy passes at SS and FF, with every
+       slice's channel registers within 30 ps of the top's mean (run
+       ``make_signoff_r14``: setup +3.1 ps, hold 3.7 ps, registers -12.5 to
+       +25.0 ps; row 39).
    * - 11
      - A 25 fF macro clock pin on a shared leaf breaks the 40 ps clock slew.
      - minor
@@ -103,7 +105,7 @@ yet, the row says so.
      - The slice's tree gives each macro clock pin its own BUFx16f leaf
        (run ``slice_cts``). The clock slew script passes every macro clock
        pin at both levels, and every clock-tree pin at every corner and mode
-       (run ``make_signoff_r11``: worst 39.8 ps in the slice, 37.7 ps at
+       (run ``make_signoff_r14``: worst 37.5 ps in the slice, 38.1 ps at
        the top).
    * - 12
      - A 12 um strip under the notch reaches 1 um into it.
@@ -176,8 +178,9 @@ yet, the row says so.
      - The slice takes 0.52 ns in and out on ``ch_*``, and the top keeps
        120 ps for its port buffer, its tree's derate and the clock offset.
        The ready pin enters at the middle of the write-data span.
-     - ``slice_onehot_pins``, and flat timing across the hierarchy (run
-       ``top_signoff_r7``)
+     - ``slice_onehot_pins``, and flat timing across the hierarchy (runs
+       ``top_signoff_r7`` and ``make_signoff_r14``, where the channel paths
+       pass and the worst path is slice 3's reset at +3.1 ps)
    * - 23
      - Trunk wires at twice the kit's width break the rectangle-only rule
        where they meet their vias, so detailed routing never converges.
@@ -186,8 +189,9 @@ yet, the row says so.
      - ``slice_route_rect_only``. The slice routes with no markers under this
        rule, and the trunk-layer report finds every trunk net under it.
        With the guides below M5 cut to the trunk loads' pins, where most of
-       the wire off M5 and M6 lay, the trunk share is 95.3% (run
-       ``make_signoff_r13``; 94.1% in run ``make_signoff_r11``).
+       the wire off M5 and M6 lay, the trunk share is 95.3% (runs
+       ``make_signoff_r13`` and ``make_signoff_r14``; 94.1% in run
+       ``make_signoff_r11``).
    * - 24
      - Each tile-buffer macro draws about 10 mA through its M4 supply stripes,
        and the core straps every 5.4 um crossed it once or twice, so the
@@ -209,7 +213,8 @@ yet, the row says so.
        1,700 to 666, and the SS misses from 212 to 46 pins.
      - ``slice_signoff_regrid``, ``slice_signoff_r4``. The ECO's slew step
        (row 32) repaired the rest, and no data pin is over 60 ps at any corner
-       (``slice_signoff_r6``, ``slice_signoff_r7``).
+       (``slice_signoff_r6``, ``slice_signoff_r7``, and ``signoff``'s
+       electrical check in ``make_signoff_r14``).
    * - 26
      - The top's M8 and M9 mesh of 1.6 um straps every 40 um drops 6% at the
        top's own cells between the slices, which draw about 7 W/mm2 through
@@ -316,8 +321,8 @@ yet, the row says so.
        node buffers midway between their children (the specification,
        section Top register tree), and the slew passes split only leaves.
      - ``top_signoff_r8``, ``make_signoff_r8`` (worst register-tree net
-       35.2 ps at SS). In ``make_signoff_r11`` the worst clock-tree pin of
-       the top is 37.7 ps at SS.
+       35.2 ps at SS). In ``make_signoff_r14`` the worst clock-tree pin of
+       the top is 38.1 ps at SS.
    * - 37
      - The strip under the notch joins its M5 straps to M7 only through the
        M6 pair at its south edge, and the slices' 1 um halo ends the VSS M5
@@ -336,5 +341,19 @@ yet, the row says so.
        loads are left out, which leaves 253 trunk loads (the specification,
        section Trunk share). Two earlier trees with fewer loads lost 60 ps of
        setup and were not kept.
-     - ``top_clusters_28``, ``top_signoff_r9`` and ``make_signoff_r11``
-       (95.8%)
+     - ``top_clusters_28``, ``top_signoff_r9``, ``make_signoff_r11``
+       (95.8%) and ``make_signoff_r14`` (95.3%, with one more trunk net for
+       the balance of row 39)
+   * - 39
+     - The top's tree balanced its registers to a quarter of the way into the
+       slice's latency window, on the belief that the channel registers sit
+       at its early end. They lie in its middle and late half, and came 20
+       to 49 ps after the top's mean arrival, against the 30 ps of row 10,
+       with 3,077 hold buffers at the channel inputs. No script measured it.
+     - serious
+     - The top's registers are balanced to the middle of the window (the
+       specification, section Balance between the levels), and flat timing
+       fails where a slice's channel register lies more than 30 ps from the
+       top's mean.
+     - ``top_balance``, ``make_signoff_r14`` (-12.5 to +18.2 ps at SS, +3.0
+       to +25.0 ps at FF)

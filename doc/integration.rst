@@ -8,11 +8,11 @@ management ring and to the chip's bumps. The ports, registers and reset rules
 are in the Interface document, and the floorplan, clock and power grid are
 derived in the specification.
 
-The figures below come from run ``make_signoff_r11``, a ``make signoff``
-from a clean checkout of commit b534c3c, which is release 1.0. Its databases
-are byte for byte those of runs ``make_signoff_r8`` (slice) and
-``top_signoff_r9`` (top). The timing, clock and power figures are estimates
-(see SRAM views), and the block is not signed off (see Status).
+The figures below come from run ``make_signoff_r14``, a ``make signoff``
+from a clean checkout of commit 40738eb, which is release 1.1. Its databases
+are byte for byte those of runs ``make_signoff_r13`` (slice) and
+``top_balance`` (top). The timing, clock and power figures are estimates
+(see SRAM views), and the top is not signed off (see Status).
 
 Outline and pins
 ----------------
@@ -37,10 +37,10 @@ east edges.
        (264.87, 353.16), (0, 353.16) um
    * - Slices ``u_slice0`` to ``u_slice3``
      - 114.048 x 153.36 um each, R0, lower-left corners at y = 8.1 um and
-       x = 21.744, 145.872, 269.856 and 393.984 um (run ``make_signoff_r11``)
+       x = 21.744, 145.872, 269.856 and 393.984 um (run ``make_signoff_r14``)
 
 Pin positions are the pin centres in the final DEF of run
-``make_signoff_r11``.
+``make_signoff_r14``.
 
 .. list-table::
    :header-rows: 1
@@ -136,13 +136,11 @@ from our flat timing of both levels with their extracted parasitics and the
 derates in force, from the earliest early arrival to the latest late arrival
 over every register and macro clock pin. The slice's own Liberty views give
 the slice's tree alone. The top's views carry a ``core_clk`` clock-tree path
-whose minimum lies above its maximum for the rising edge (475.8 and 312.1 ps
-at SS, 291.7 and 196.5 ps at FF, run ``make_signoff_r11``), so it is not an
-insertion delay and must not be used as one. The maximum matches the arrival
-at the slices' clock pins and the minimum the top's earliest registers, so
-the view writer appears to end one path at the slices' pins and the other at
-registers. We compared the figures only, and did not trace the writer. The
-flat timing runs at SS and FF only.
+that is no insertion delay and must not be used as one: its minimum lies
+above its maximum at TT and FF (361.3 and 242.4 ps at TT, 294.2 and
+199.7 ps at FF), and at SS both (301.2 and 316.3 ps) lie far below the
+registers' arrivals (run ``make_signoff_r14``). We compared the figures
+only, and did not trace the writer. The flat timing runs at SS and FF only.
 
 .. list-table::
    :header-rows: 1
@@ -155,30 +153,33 @@ flat timing runs at SS and FF only.
      - Run
    * - ``core_clk`` of ``lxc``
      - flat, 28,055 clock pins of both levels
-     - 458.2 to 589.3 ps
+     - 460.8 to 587.2 ps
      - not run
-     - 279.9 to 375.8 ps
-     - ``make_signoff_r11``
+     - 282.3 to 373.7 ps
+     - ``make_signoff_r14``
    * - ``ring_clk`` of ``lxc``
      - flat, 283 ring-domain registers
-     - 125.9 to 163.7 ps
+     - 128.0 to 166.5 ps
      - not run
-     - 75.9 to 98.7 ps
-     - ``make_signoff_r11``
+     - 77.0 to 100.3 ps
+     - ``make_signoff_r14``
    * - ``core_clk`` of ``lxc_slice``
      - Liberty view
-     - 178.8 to 216.6 ps
-     - 136.7 to 169.8 ps
-     - 113.2 to 144.0 ps
-     - ``make_signoff_r11``
+     - 175.5 to 210.3 ps
+     - 134.1 to 164.3 ps
+     - 110.9 to 138.7 ps
+     - ``make_signoff_r14``
 
 Port budgets
 ------------
 
 The top was closed to these budgets in both modes at SS and FF. Each delay
-is counted from the mean arrival of its clock at the block's registers, so a
-controller has the input delay for its clock-to-output and the wire into
-``lxc``, and the output delay for the wire and its own setup. Every minimum
+is counted from the mean arrival of its clock at the top's own registers, so
+a controller has the input delay for its clock-to-output and the wire into
+``lxc``, and the output delay for the wire and its own setup. The channel
+registers themselves lie inside the slices, and the top's clock tree holds
+them within 30 ps of that mean at every corner (-12.5 to +18.2 ps at SS and
++3.0 to +25.0 ps at FF by flat timing, run ``make_signoff_r14``). Every minimum
 delay is 0. The drivers and loads are those of our timing set-up, and a
 controller that drives more weakly or loads more heavily needs the ports
 timed again.
@@ -289,31 +290,31 @@ through the slice's spine without a stage of its own in the RTL.
      - ``core_clk``
      - 789
      - inverted
-     - ``make_signoff_r11``
+     - ``make_signoff_r14``
    * - ``8s+7``
      - slice ``s``, chain 7
      - ``core_clk``
      - 787
      - inverted
-     - ``make_signoff_r11``
+     - ``make_signoff_r14``
    * - 32 to 34
      - top core logic
      - ``core_clk``
      - 672
      - not inverted
-     - ``make_signoff_r11``
+     - ``make_signoff_r14``
    * - 35
      - top core logic
      - ``core_clk``
      - 669
      - inverted
-     - ``make_signoff_r11``
+     - ``make_signoff_r14``
    * - 36
      - ring node
      - ``ring_clk``
      - 283
      - inverted
-     - ``make_signoff_r11``
+     - ``make_signoff_r14``
 
 The lengths and polarities were traced on each level's final database, and
 each chain was shifted through in simulation at 100 MHz (``make
@@ -361,9 +362,9 @@ them run again.
      - 82
      - 720
 
-The bumps are those of the floorplan of run ``make_signoff_r11``. Under the
-workload ``signoff`` puts the block at 512 mW, 124 mW of it in each slice
-(run ``make_signoff_r11``).
+The bumps are those of the floorplan of run ``make_signoff_r14``. Under the
+workload ``signoff`` puts the block at 513 mW, 124 mW of it in each slice
+(run ``make_signoff_r14``).
 
 The static drop limit is 2% per rail, measured from the bumps across both
 levels. We share it as 1.5% in the top's grid and 0.5% in each slice's,
@@ -390,22 +391,22 @@ supply.
      - ``signoff``, ``ir``
      - 0.37%
      - 0.32%
-     - ``make_signoff_r11``
+     - ``make_signoff_r14``
    * - ``lxc``
      - 1.5%
      - ``signoff``, ``ir``, one point per slice pin (open)
      - 4.25% at ``u_slice1``
      - 5.00% at ``u_slice3``
-     - ``make_signoff_r11``
+     - ``make_signoff_r14``
    * - ``lxc``
      - 1.5%
      - ours, slice pins cut at the straps
-     - 1.11% at (311.6, 162.8) um
-     - 1.31% at (317.0, 164.2) um
-     - ``make_signoff_r11``
+     - 1.16% at (318.5, 162.8) um
+     - 1.36% at (322.2, 163.1) um
+     - ``make_signoff_r14``
 
-With our analysis the worst figures of the two levels add up to 1.54% on
-``VDD`` and 1.64% on ``VSS``.
+With our analysis the worst figures of the two levels add up to 1.53% on
+``VDD`` and 1.68% on ``VSS``.
 
 SRAM views
 ----------
@@ -494,7 +495,7 @@ Where ``NO_ECO`` names a level, its final views are copies of the routed ones.
        with the tree built
      - ``flow/handoff.tcl`` (``write_sdc``)
 
-The views of both levels in run ``make_signoff_r11`` were written from their
+The views of both levels in run ``make_signoff_r14`` were written from their
 final databases.
 
 Note the following when the views are used at the chip:
@@ -503,35 +504,35 @@ Note the following when the views are used at the chip:
   alone, without the port budgets and drivers of the mode constraints, which
   would add their delay to every arc. The top's views time each channel port
   through the slice's own view, and each ring port against ``ring_clk``.
-* Release 1.0's Liberty views carry no derate in their setup and hold
-  arcs. ``write_timing_model`` wrote the same view with the long-life
-  derates loaded and without them (run ``make_signoff_r13``), so a check at
-  a slice pin misses the 1.10 late and 0.95 early derates on the slice's
-  own cells. The setup arc on ``rst_n`` read 210.1 ps where the derated path
-  needs 256.2 ps. Paths into the slices must be judged by flat timing of
-  both netlists (``make flat-timing``), which applies the derates. The flow
-  on main measures every check arc of a view again with the derates in
-  force (run record ``top_derated_views``).
-* The channel budgets count from the mean clock arrival at the registers.
-  The top's analysis takes the mean over its own registers, flat timing the
-  mean over both levels, which was 29.6 ps later at SS in run
-  ``top_derated_views``. The hand-off SDC names the top's.
+* ``write_timing_model`` leaves the derates out of the setup and hold arcs
+  (it wrote the same view with the long-life derates loaded and without
+  them, run ``make_signoff_r13``). Every check arc of both levels' views is
+  therefore measured again with the derates in force and written over
+  (run record ``top_derated_views``). The arcs are scalars measured with an
+  ideal input edge, and a slice input loses some setup with a slow edge
+  (about 8 ps for every 20 ps of slew at ``rst_n``), so a path into a slice
+  reads slightly better through the view than in flat timing: 13.4 against
+  3.1 ps on slice 3's reset in run ``make_signoff_r14``. Paths into the
+  slices are judged by flat timing of both netlists (``make flat-timing``).
+* The top's and the flat analysis read the same constraints, whose mean
+  arrival covers the registers that each sees: the top's own in the top's
+  analysis, both levels' in flat timing. With the slices balanced to the
+  top, the two lay 3.1 ps apart at SS and 12.0 ps at FF in run
+  ``make_signoff_r14``. The hand-off SDC names the top's.
 * In the hand-off SDC each port budget is referenced to one register clock
   pin at the clock's mean arrival
-  (``u_spine2.job_data[3]$_DFF_P_/CLK`` for ``core_clk`` and
-  ``u_ring_node.start_addr[0]$_DFFE_PP_/CLK`` for ``ring_clk`` in run
-  ``make_signoff_r11``), so these files time ``lxc`` with its own netlist.
+  (``g_channel[3].u_job_sequencer.waiting_job[60]$_DFFE_PP_/CLK`` for
+  ``core_clk`` and ``u_ring_node.ring_out_data[25]$_DFFE_PP_/CLK`` for
+  ``ring_clk`` in run ``make_signoff_r14``), so these files time ``lxc`` with
+  its own netlist.
 
 Status
 ------
 
 The slice passes ``signoff`` in full. The top passes every check of
 ``signoff`` but the drop and one DRC rule, both open as faults of the
-command, with our own stand-ins passing. The slice's trunk share misses
-(94.1%), and the top's passes (95.8%). The flow on main closes the slice's
-trunk share, but its run ``make_signoff_r13`` failed flat timing at -23.2 ps
-on slice 3's reset, for the views' missing derates above, and is not
-released. The README, section Open items, lists every open item.
+command, with our own stand-ins passing, and every script of our own passes
+at both levels. The README, section Open items, lists every open item.
 
 .. list-table::
    :header-rows: 1
@@ -540,26 +541,26 @@ released. The README, section Open items, lists every open item.
      - Value
      - Run
    * - Worst setup slack of the slice at SS
-     - +16.5 ps
-     - ``make_signoff_r11``
+     - +15.0 ps
+     - ``make_signoff_r14``
    * - Worst hold slack of the slice
-     - +0.22 ps at FF
-     - ``make_signoff_r11``
+     - +3.65 ps at FF
+     - ``make_signoff_r14``
    * - Worst setup slack of the top at SS
-     - +94.8 ps
-     - ``make_signoff_r11``
+     - +13.4 ps
+     - ``make_signoff_r14``
    * - Worst hold slack of the top
-     - +3.7 ps at FF
-     - ``make_signoff_r11``
+     - +5.0 ps at FF
+     - ``make_signoff_r14``
    * - Flat timing across both levels, setup at SS
-     - +42.4 ps
-     - ``make_signoff_r11``
+     - +3.1 ps
+     - ``make_signoff_r14``
    * - Flat timing across both levels, hold at FF
-     - +2.9 ps
-     - ``make_signoff_r11``
+     - +3.7 ps
+     - ``make_signoff_r14``
    * - Skew across the hierarchy, late arrivals at SS
-     - 48.9 ps
-     - ``make_signoff_r11``
+     - 44.1 ps
+     - ``make_signoff_r14``
 
 The open items that bear on integration:
 

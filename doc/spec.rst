@@ -472,6 +472,14 @@ the mean over both levels, lay 25 to 30 ps apart. Flat timing now measures
 the offset of every slice's channel registers from the top's mean at each
 corner and fails beyond 30 ps.
 
+Balanced to the middle, the tree takes one delay stage ahead of the register
+tap, and in run ``make_signoff_r14`` the channel registers lie -12.5 to
++18.2 ps from the top's mean at SS and +3.0 to +25.0 ps at FF. The two means
+lie 3.1 ps apart at SS, the channel inputs need 2,484 hold buffers at CTS,
+and the late arrivals spread over 44.1 ps at SS (75.7 ps before). The reset
+path from the top's one reset pipeline register to slice 3, which starts at
+a top register, lost the same delay, and is the worst flat path at +3.1 ps.
+
 Trunk share
 ~~~~~~~~~~~
 

@@ -110,7 +110,7 @@ five chains. ``make scan-shift-refuses-damage`` trades the scan inputs of two
 neighbours in chain 3 of the slice after the trace, and requires that chain,
 and only that one, to fail.
 
-.. list-table:: Scan shift on the final databases (run ``make_signoff_r11``)
+.. list-table:: Scan shift on the final databases (runs ``make_signoff_r11`` and ``make_signoff_r14``)
    :header-rows: 1
 
    * - Level
@@ -265,6 +265,7 @@ Open points
   same accesses show on an empty ring, so a fixed delay before a response
   is ready goes unseen. The Interface gives no such latency.
 * The scan shift passes on the slice's final database (8 chains) and on the
-  top's (its own 5 chains), in zero delay (run ``make_signoff_r11``).
+  top's (its own 5 chains), in zero delay (runs ``make_signoff_r11`` and
+  ``make_signoff_r14``).
   The top's chains 0 to 31, from its pins through the spines to the slices,
   are not simulated.

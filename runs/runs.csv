@@ -109,3 +109,5 @@ make_signoff_r13 (lxc_slice),sign-off (SIGNOFF PASS; release bars pass; trunk 95
 make_signoff_r13 (lxc),sign-off (SIGNOFF OPEN: ir and drc open on tool rows; flat timing fails at -23.2 ps on slice 3's reset),30.5,0.0,4.9,0,0,3477
 top_derated_views (lxc),sign-off (top rebuilt on make_signoff_r13's slice with derated view check arcs; not a make result; SIGNOFF FAIL on record alone (cell area 2.6% over the recorded) with ir and drc open on tool rows; flat timing -1.8 ps at SS on ch3_wr_ready),30.5,0.0,4.9,0,0,3566
 top_balance (lxc),final database (top rebuilt on make_signoff_r13's slice with the top's registers balanced to the middle of the slices' window; not a make signoff result; flat timing +3.1 ps at SS; channel registers -12.5 to +18.2 ps from the top's mean),13.4,0.0,5.0,0,0,3519
+make_signoff_r14 (lxc_slice),sign-off (SIGNOFF PASS; release bars pass; database byte for byte that of make_signoff_r13),15.0,0.0,3.7,0,0,7213
+make_signoff_r14 (lxc),sign-off (SIGNOFF OPEN: ir and drc open on tool rows with their stand-ins passing; every own script passes; flat timing +3.1 ps at SS),13.4,0.0,5.0,0,0,3519

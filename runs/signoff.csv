@@ -1,19 +1,19 @@
 name,figure,value
 lxc,bench_lines_per_cycle,0.953
 lxc,bench_turnaround_cycles,10
-lxc,cell_area_um2,3476.72
+lxc,cell_area_um2,3519.13
 lxc,core_area_um2,185181
 lxc,die_area_um2,187083
 lxc,excepted_endpoints,422
 lxc,exceptions,10
-lxc,hold_slack_ns,0.004937
+lxc,hold_slack_ns,0.005009
 lxc,max_delays_ns,1
 lxc,period_ns,1
-lxc,power_mw,512.503
-lxc,setup_slack_ns,0.030455
+lxc,power_mw,512.527
+lxc,setup_slack_ns,0.013357
 lxc,synth_cells,12131
 lxc,timed_endpoints,23488
-lxc,wire_length_um,270789
+lxc,wire_length_um,275681
 lxc_slice,bench_lines_per_cycle,0.953
 lxc_slice,bench_turnaround_cycles,10
 lxc_slice,cell_area_um2,7212.9
