@@ -176,7 +176,10 @@ define handoff_views
 .PHONY: handoff-$(1)
 handoff-$(1): $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/$(1).lef
 	mkdir -p build/handoff/$(1)
-	BLOCK=$(1) HANDOFF=build/handoff/$(1) $(OPENROAD) -log $(BUILD)/$(1)/handoff.log flow/handoff.tcl
+	for mode in func shift; do \
+	  BLOCK=$(1) MODE=$$$$mode HANDOFF=build/handoff/$(1) $(OPENROAD) -log $(BUILD)/$(1)/handoff_$$$$mode.log flow/handoff.tcl || exit 1; \
+	done
+	scripts/handoff_sdc.sh $(1) build/handoff/$(1)
 	cp $(BUILD)/$(1)/6_final.odb build/handoff/$(1)/$(1).odb
 	cp $(BUILD)/$(1)/6_final.def build/handoff/$(1)/$(1).def
 	cp $(BUILD)/$(1)/6_final.gds build/handoff/$(1)/$(1).gds
@@ -187,6 +190,17 @@ endef
 $(foreach block,lxc_slice lxc,$(eval $(call handoff_views,$(block))))
 .PHONY: handoff
 handoff: handoff-lxc_slice handoff-lxc
+
+# The damaged copy is the slice's shift file with the functional false paths on its scan ports
+# written after it, as a session that reads both modes writes it.
+.PHONY: handoff-sdc-refuses-damage
+handoff-sdc-refuses-damage:
+	rm -rf build/handoff/damaged
+	mkdir -p build/handoff/damaged
+	cp build/handoff/lxc_slice/lxc_slice.func.sdc build/handoff/damaged/
+	cat build/handoff/lxc_slice/lxc_slice.shift.sdc tests/cases/shift_false_paths.sdc > build/handoff/damaged/lxc_slice.shift.sdc
+	! scripts/handoff_sdc.sh lxc_slice build/handoff/damaged > build/handoff/damaged.log
+	grep -q "^FAIL lxc_slice.shift.sdc has 2 false paths on scan ports" build/handoff/damaged.log
 
 # FLOORPLAN AND SCAN CHECK
 .PHONY: check-floorplan-lxc_slice check-floorplan-lxc check-floorplan-refuses-damage
