@@ -95,18 +95,20 @@ has the same ports with the prefix ``ch_``. All are on ``core_clk``.
 A transfer happens in a cycle in which valid and ready are both high. The
 slice holds ``ch_req_valid``, ``ch_req_write`` and ``ch_req_addr`` stable from
 the cycle it raises the valid until the request is taken, and holds
-``ch_wr_valid`` and ``ch_wr_data`` stable in the same way.
+``ch_wr_valid`` and ``ch_wr_data`` stable in the same way. The controller
+may lower ``ch_rd_valid`` or change ``ch_rd_data`` before a transfer.
 
 The slice moves one line per cycle, in one direction at a time:
 
 * ``ch_rd_ready`` and ``ch_wr_valid`` are never high in the same cycle.
 * Between write bursts and out of reset, ``ch_rd_ready`` is high, so read
-  data is never refused there. The slice requests a read only when it has
-  room for the data.
+  data is never refused there. During a write burst the slice can request
+  reads for the next tile of the half that the burst drains. Their data is
+  taken after the burst ends.
 * A write burst starts only when the write requests of all its lines have been
   taken, and ends with the transfer of its last line. During a burst
-  ``ch_rd_ready`` is low. ``ch_wr_valid`` can fall for a few cycles within a
-  burst after the controller has refused a line, while the slice refills its
+  ``ch_rd_ready`` is low. ``ch_wr_valid`` can fall for up to 6 cycles within
+  a burst after the controller has refused a line, while the slice refills its
   output pipeline.
 * Write data never goes ahead of its request.
 
@@ -233,10 +235,10 @@ Forward (record to column)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For each tile the slice reads records ``S+16t`` to ``S+16t+k-1``. If
-``k < 16`` it then reads the old destination line of each present field that
-holds both a record below ``k`` and one at or above it (for 4-byte fields this
-is the tile's one line of every present field, for 8-byte fields the half
-``h`` with ``8h < k < 8h+8``, if any). It writes each present field's lines in
+``k < 16`` it then reads, in increasing field order, the old destination line
+of each present field that holds both a record below ``k`` and one at or above
+it (for 4-byte fields this is the tile's one line of every present field, for
+8-byte fields the half ``h`` with ``8h < k < 8h+8``, if any). It writes each present field's lines in
 increasing field order, half 0 before half 1. In an outgoing line, the words
 of records below ``k`` come from the records and the words of records ``k``
 and above are the old line's, unchanged.
@@ -329,8 +331,10 @@ This block is node 1. It takes every request flit (kind 0 or 1) whose
 ``node`` is 1. Every other flit is forwarded unchanged. A flit sampled at
 edge ``k`` is on ``ring_out`` from edge ``k+1`` to edge ``k+2``. A response
 carries kind 2, node 1, the request's tag and address, the read data (zero for
-a write) and the error bit. The node sends its response in the first ring
-cycle in which it has no flit to forward.
+a write or an error response) and the error bit. With ``core_clk`` at 1.0 GHz a
+response is ready 7 or 8 ring cycles after the edge that samples its request.
+The node sends it in the first ring cycle after that in which it has no flit
+to forward.
 
 The management block keeps at most one access to this node outstanding. It
 sends the next request only after the response to the previous one has
@@ -342,7 +346,8 @@ waits for a free slot for as long as flits to forward fill the ring, and is
 never dropped. The slot of a discarded request is free.
 
 An access is answered with the error bit set when its address is not in the
-register map, when a job push is refused, or when the core is in reset.
+register map, when a job push is refused, or when the core is in reset. An
+address whose bits 1:0 are not zero is not in the register map.
 A write to a read-only register is ignored and answered without error.
 
 Registers
@@ -440,9 +445,10 @@ Job push
 
 A push reads the format entry at that moment and queues the job with a copy of
 it, so a later write to the entry never changes a queued job. A job stays in
-the queue until the slice begins reading its last tile, so a long job that is
-running still counts as one of the two. A push is refused with an error
-response, and nothing is queued, when the channel's queue already holds two
+the queue until the slice takes its last tile into a tile half, which can be
+before that tile's first read request, so a long job that is running still
+counts as one of the two. A push is refused with an error response, and
+nothing is queued, when the channel's queue already holds two
 jobs, the entry is not valid, ``N`` is zero, the format has no present field,
 or the format has 8-byte fields and some present field's two lane numbers have
 equal bit 0. Busy is set from a push until the channel's last queued job has
@@ -575,9 +581,11 @@ While a domain is in reset, every valid and ready that it drives is low:
 core reset, and ``ring_out_valid`` during the ring reset. A domain enters
 reset through its synchroniser, so the ring node's outputs follow it from the
 fourth rising edge of ``ring_clk`` that samples ``ring_rst_n`` low. Before that
-they hold what the node last drove, and at power-on any value.
+the node works normally, and at power-on its outputs may hold any value.
 
-The core logic leaves reset at the fourth rising edge of ``core_clk`` that
+The core logic enters reset at the fourth rising edge of ``core_clk`` that
+samples ``core_rst_n`` low, so every channel valid and ready is low after the
+fifth such edge. It leaves reset at the fourth rising edge of ``core_clk`` that
 samples ``core_rst_n`` high, so ``chN_rd_ready`` rises after the fifth such
 edge. A core reset that ends does not disturb a ring access: an access that
 reaches the core half after the core has left reset is served normally.
@@ -596,12 +604,14 @@ Throughput, turnaround and bursts
 ---------------------------------
 
 With the controller taking requests and write data at once, and returning
-read data 24 cycles after taking each read request, a stream of full tiles in
-one direction moves at least 0.92 lines per cycle per channel.
+read data 24 cycles after taking each read request, a stream of tiles of 16
+records, in a format that uses all 16 lanes, moves at least 0.92 lines per
+cycle per channel. Tiles that write fewer lines move fewer.
 
-For a full tile on an otherwise idle slice whose write requests have all been
-taken, the first outgoing line is transferred 10 cycles after the last
-incoming line, when ``ch_wr_ready`` is high (the required limit is 11).
+For a tile of 16 records, in any format, on an otherwise idle slice whose write
+requests have all been taken, the first outgoing line is transferred 10 cycles
+after the last incoming line, fold lines included, when ``ch_wr_ready`` is high
+(the required limit is 11).
 
 A write burst carries one tile or two. Take the first cycle of a burst, in
 which ``ch_wr_valid`` rises and ``ch_rd_ready`` falls, as cycle 0, and let

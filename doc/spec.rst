@@ -178,12 +178,15 @@ from flip-flops.
 * Read requests go out before write requests. A tile's write requests go out
   once its reads have been requested.
 * A burst starts when a filled tile has all its write requests taken. Reads
-  of the other half may still be outstanding, and the controller holds their
+  of either half may still be outstanding, and the controller holds their
   data until ``ch_rd_ready`` is high again.
 * When the controller refuses a line, S8 holds it stable. The lines behind it
   are dropped and read again from the tile buffer, starting with the line after
-  S8's, so no stall signal fans out over the pipeline. The half stays reserved
-  until its last line has been transferred.
+  S8's, so no stall signal fans out over the pipeline.
+* A half passes to its next tile when its old tile starts to drain. The next
+  tile's reads go out once the burst has begun, and their data is taken only
+  after the burst, because ``ch_rd_ready`` stays low until the old tile's last
+  line has been transferred.
 * A job's first read request waits until every write request of the previous
   job on that channel has been taken.
 

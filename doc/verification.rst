@@ -261,9 +261,10 @@ Open points
   output open, as it already was for the first edges of every later reset,
   and the gate-level runs pass (24 of 24). The Interface's Resets section
   states when the node is in reset.
-* The ring node's response slot is checked against the latency that the
-  same accesses show on an empty ring, so a fixed delay before a response
-  is ready goes unseen. The Interface gives no such latency.
+* The Interface gives the ring node's response latency as 7 or 8 ring
+  cycles at 1.0 GHz, but the testbench checks the response slot only against
+  the latency that the same accesses show on an empty ring, so a response
+  that is ready later than the stated latency goes unseen.
 * The scan shift passes on the slice's final database (8 chains) and on the
   top's (its own 5 chains), in zero delay (runs ``make_signoff_r11`` and
   ``make_signoff_r14``).
