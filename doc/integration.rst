@@ -8,11 +8,12 @@ management ring and to the chip's bumps. The ports, registers and reset rules
 are in the Interface document, and the floorplan, clock and power grid are
 derived in the specification.
 
-The figures below come from run ``make_signoff_r14``, a ``make signoff``
-from a clean checkout of commit 40738eb, which is release 1.1. Its databases
-are byte for byte those of runs ``make_signoff_r13`` (slice) and
-``top_balance`` (top). The timing, clock and power figures are estimates
-(see SRAM views), and the top is not signed off (see Status).
+The figures below come from run ``make_signoff_r15``, a ``make signoff``
+from a clean checkout of commit 22a6114, which is release 1.2, with the
+figures of our own scripts measured on that run's databases as its run record
+describes. The timing,
+clock and power figures are estimates (see SRAM views), and the top is not
+signed off (see Status).
 
 Outline and pins
 ----------------
@@ -37,10 +38,10 @@ east edges.
        (264.87, 353.16), (0, 353.16) um
    * - Slices ``u_slice0`` to ``u_slice3``
      - 114.048 x 153.36 um each, R0, lower-left corners at y = 8.1 um and
-       x = 21.744, 145.872, 269.856 and 393.984 um (run ``make_signoff_r14``)
+       x = 21.744, 145.872, 269.856 and 393.984 um (run ``make_signoff_r15``)
 
 Pin positions are the pin centres in the final DEF of run
-``make_signoff_r14``.
+``make_signoff_r15``.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +140,7 @@ the slice's tree alone. The top's views carry a ``core_clk`` clock-tree path
 that is no insertion delay and must not be used as one: its minimum lies
 above its maximum at TT and FF (361.3 and 242.4 ps at TT, 294.2 and
 199.7 ps at FF), and at SS both (301.2 and 316.3 ps) lie far below the
-registers' arrivals (run ``make_signoff_r14``). We compared the figures
+registers' arrivals (run ``make_signoff_r15``). We compared the figures
 only, and did not trace the writer. The flat timing runs at SS and FF only.
 
 .. list-table::
@@ -156,19 +157,19 @@ only, and did not trace the writer. The flat timing runs at SS and FF only.
      - 460.8 to 587.2 ps
      - not run
      - 282.3 to 373.7 ps
-     - ``make_signoff_r14``
+     - ``make_signoff_r15``
    * - ``ring_clk`` of ``lxc``
      - flat, 283 ring-domain registers
      - 128.0 to 166.5 ps
      - not run
      - 77.0 to 100.3 ps
-     - ``make_signoff_r14``
+     - ``make_signoff_r15``
    * - ``core_clk`` of ``lxc_slice``
      - Liberty view
      - 175.5 to 210.3 ps
      - 134.1 to 164.3 ps
      - 110.9 to 138.7 ps
-     - ``make_signoff_r14``
+     - ``make_signoff_r15``
 
 Port budgets
 ------------
@@ -179,7 +180,7 @@ a controller has the input delay for its clock-to-output and the wire into
 ``lxc``, and the output delay for the wire and its own setup. The channel
 registers themselves lie inside the slices, and the top's clock tree holds
 them within 30 ps of that mean at every corner (-12.5 to +18.2 ps at SS and
-+3.0 to +25.0 ps at FF by flat timing, run ``make_signoff_r14``). Every minimum
++3.0 to +25.0 ps at FF by flat timing, run ``make_signoff_r15``). Every minimum
 delay is 0. The drivers and loads are those of our timing set-up, and a
 controller that drives more weakly or loads more heavily needs the ports
 timed again.
@@ -290,31 +291,31 @@ through the slice's spine without a stage of its own in the RTL.
      - ``core_clk``
      - 789
      - inverted
-     - ``make_signoff_r14``
+     - ``make_signoff_r15``
    * - ``8s+7``
      - slice ``s``, chain 7
      - ``core_clk``
      - 787
      - inverted
-     - ``make_signoff_r14``
+     - ``make_signoff_r15``
    * - 32 to 34
      - top core logic
      - ``core_clk``
      - 672
      - not inverted
-     - ``make_signoff_r14``
+     - ``make_signoff_r15``
    * - 35
      - top core logic
      - ``core_clk``
      - 669
      - inverted
-     - ``make_signoff_r14``
+     - ``make_signoff_r15``
    * - 36
      - ring node
      - ``ring_clk``
      - 283
      - inverted
-     - ``make_signoff_r14``
+     - ``make_signoff_r15``
 
 The lengths and polarities were traced on each level's final database, and
 each chain was shifted through in simulation at 100 MHz (``make
@@ -362,9 +363,9 @@ them run again.
      - 82
      - 720
 
-The bumps are those of the floorplan of run ``make_signoff_r14``. Under the
+The bumps are those of the floorplan of run ``make_signoff_r15``. Under the
 workload ``signoff`` puts the block at 513 mW, 124 mW of it in each slice
-(run ``make_signoff_r14``).
+(run ``make_signoff_r15``).
 
 The static drop limit is 2% per rail, measured from the bumps across both
 levels. We share it as 1.5% in the top's grid and 0.5% in each slice's,
@@ -391,19 +392,19 @@ supply.
      - ``signoff``, ``ir``
      - 0.37%
      - 0.32%
-     - ``make_signoff_r14``
+     - ``make_signoff_r15``
    * - ``lxc``
      - 1.5%
      - ``signoff``, ``ir``, one point per slice pin (open)
      - 4.25% at ``u_slice1``
      - 5.00% at ``u_slice3``
-     - ``make_signoff_r14``
+     - ``make_signoff_r15``
    * - ``lxc``
      - 1.5%
      - ours, slice pins cut at the straps
      - 1.16% at (318.5, 162.8) um
      - 1.36% at (322.2, 163.1) um
-     - ``make_signoff_r14``
+     - ``make_signoff_r15``
 
 With our analysis the worst figures of the two levels add up to 1.53% on
 ``VDD`` and 1.68% on ``VSS``.
@@ -491,11 +492,14 @@ Where ``NO_ECO`` names a level, its final views are copies of the routed ones.
      - copied by ``handoff-<level>``
    * - SDC
      - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - each mode's constraints, read on ``6_final.odb`` and ``6_final.spef``
-       with the tree built
-     - ``flow/handoff.tcl`` (``write_sdc``)
+     - each mode's constraints alone, read on ``6_final.odb`` and
+       ``6_final.spef`` with the tree built, one session per mode. In
+       ``shift`` every scan port is timed, and only ``func`` declares the
+       scan ports false paths.
+     - ``flow/handoff.tcl`` (``write_sdc``), checked by
+       ``scripts/handoff_sdc.sh``
 
-The views of both levels in run ``make_signoff_r14`` were written from their
+The views of both levels in run ``make_signoff_r15`` were written from their
 final databases.
 
 Note the following when the views are used at the chip:
@@ -512,18 +516,18 @@ Note the following when the views are used at the chip:
   ideal input edge, and a slice input loses some setup with a slow edge
   (about 8 ps for every 20 ps of slew at ``rst_n``), so a path into a slice
   reads slightly better through the view than in flat timing: 13.4 against
-  3.1 ps on slice 3's reset in run ``make_signoff_r14``. Paths into the
+  3.1 ps on slice 3's reset in run ``make_signoff_r15``. Paths into the
   slices are judged by flat timing of both netlists (``make flat-timing``).
 * The top's and the flat analysis read the same constraints, whose mean
   arrival covers the registers that each sees: the top's own in the top's
   analysis, both levels' in flat timing. With the slices balanced to the
   top, the two lay 3.1 ps apart at SS and 12.0 ps at FF in run
-  ``make_signoff_r14``. The hand-off SDC names the top's.
+  ``make_signoff_r15``. The hand-off SDC names the top's.
 * In the hand-off SDC each port budget is referenced to one register clock
   pin at the clock's mean arrival
   (``g_channel[3].u_job_sequencer.waiting_job[60]$_DFFE_PP_/CLK`` for
   ``core_clk`` and ``u_ring_node.ring_out_data[25]$_DFFE_PP_/CLK`` for
-  ``ring_clk`` in run ``make_signoff_r14``), so these files time ``lxc`` with
+  ``ring_clk`` in run ``make_signoff_r15``), so these files time ``lxc`` with
   its own netlist.
 
 Status
@@ -542,25 +546,25 @@ at both levels. The README, section Open items, lists every open item.
      - Run
    * - Worst setup slack of the slice at SS
      - +15.0 ps
-     - ``make_signoff_r14``
+     - ``make_signoff_r15``
    * - Worst hold slack of the slice
      - +3.65 ps at FF
-     - ``make_signoff_r14``
+     - ``make_signoff_r15``
    * - Worst setup slack of the top at SS
      - +13.4 ps
-     - ``make_signoff_r14``
+     - ``make_signoff_r15``
    * - Worst hold slack of the top
      - +5.0 ps at FF
-     - ``make_signoff_r14``
+     - ``make_signoff_r15``
    * - Flat timing across both levels, setup at SS
      - +3.1 ps
-     - ``make_signoff_r14``
+     - ``make_signoff_r15``
    * - Flat timing across both levels, hold at FF
      - +3.7 ps
-     - ``make_signoff_r14``
+     - ``make_signoff_r15``
    * - Skew across the hierarchy, late arrivals at SS
      - 44.1 ps
-     - ``make_signoff_r14``
+     - ``make_signoff_r15``
 
 The open items that bear on integration:
 

@@ -266,7 +266,7 @@ Open points
   the latency that the same accesses show on an empty ring, so a response
   that is ready later than the stated latency goes unseen.
 * The scan shift passes on the slice's final database (8 chains) and on the
-  top's (its own 5 chains), in zero delay (runs ``make_signoff_r11`` and
-  ``make_signoff_r14``).
+  top's (its own 5 chains), in zero delay (runs ``make_signoff_r11``,
+  ``make_signoff_r14`` and ``make_signoff_r15``).
   The top's chains 0 to 31, from its pins through the spines to the slices,
   are not simulated.

@@ -111,3 +111,5 @@ top_derated_views (lxc),sign-off (top rebuilt on make_signoff_r13's slice with d
 top_balance (lxc),final database (top rebuilt on make_signoff_r13's slice with the top's registers balanced to the middle of the slices' window; not a make signoff result; flat timing +3.1 ps at SS; channel registers -12.5 to +18.2 ps from the top's mean),13.4,0.0,5.0,0,0,3519
 make_signoff_r14 (lxc_slice),sign-off (SIGNOFF PASS; release bars pass; database byte for byte that of make_signoff_r13),15.0,0.0,3.7,0,0,7213
 make_signoff_r14 (lxc),sign-off (SIGNOFF OPEN: ir and drc open on tool rows with their stand-ins passing; every own script passes; flat timing +3.1 ps at SS),13.4,0.0,5.0,0,0,3519
+make_signoff_r15 (lxc_slice),sign-off (SIGNOFF PASS; hand-off SDC written one mode a session and checked; figures those of make_signoff_r14),15.0,0.0,3.7,0,0,7213
+make_signoff_r15 (lxc),sign-off (SIGNOFF OPEN: ir and drc open on tool rows; own scripts run by hand on the run's databases all pass; flat timing +3.1 ps at SS),13.4,0.0,5.0,0,0,3519

@@ -10,7 +10,7 @@ register ring node and the slice spines. The design is built on ASAP7 at
 
 ![Placed top: the four slices along the south edge, the format-table macros and the top logic in the strip under the notch and at the south end of the north-west quarter](runs/lxc_place.png)
 
-Release 1.1 is the design of commit 40738eb. Run `make_signoff_r14`, a
+Release 1.2 is the design of commit 22a6114. Run `make_signoff_r15`, a
 `make signoff` from a clean checkout of that commit at 8 threads with no
 step by hand, gave **SIGNOFF PASS** at the slice and **SIGNOFF OPEN** at the
 top, where only the two rows that stand open for faults of the command
@@ -18,31 +18,34 @@ remain (the drop fed at one point of each slice pin, and the DRC deck that
 does not see the tile-buffer macros' pins inside the slice). Our stand-ins
 for those two rows pass, and so does every script of our own, flat timing
 across both levels included. Since only SIGNOFF PASS counts as signed off,
-the top is **not signed off** while those two rows stay open. Release 1.0
-(commit b534c3c, run `make_signoff_r11`) is superseded.
+the top is **not signed off** while those two rows stay open. Releases 1.1
+(commit 40738eb, run `make_signoff_r14`) and 1.0 (commit b534c3c, run
+`make_signoff_r11`) are superseded: their shift-mode hand-off SDC leaves
+every scan port untimed.
 
 ## Targets and results
 
 Timing, power and drop figures rest on the typical-only SRAM models, so
 they are estimates.
 
-The release 1.1 column gives run `make_signoff_r14` (commit 40738eb), the
+The release 1.2 column gives run `make_signoff_r15` (commit 22a6114), the
 release 1.0 column run `make_signoff_r11` (commit b534c3c); the bench
-figures come from the testbench's `turnaround` and `workload` runs.
+figures come from the testbench's `turnaround` and `workload` runs. Release
+1.1 (run `make_signoff_r14`) gave the figures of release 1.2 in every row.
 
-| Target | Limit | Release 1.1 | Release 1.0 |
+| Target | Limit | Release 1.2 | Release 1.0 |
 |---|---|---|---|
 | Core clock, slice, SS 0.63 V 100 C, derates and uncertainty | 1.0 ns | setup +15.0 ps, extracted, every corner and mode met | setup +16.5 ps, every corner and mode met |
 | Core clock, top | 1.0 ns | met in `signoff` at every corner and mode (setup +13.4 ps at SS); flat across the hierarchy +3.1 ps at SS | met (setup +94.8 ps at SS); flat +42.4 ps at SS, on views without derates in their check arcs |
 | Hold at SS and FF | met | slice +3.65 ps at FF; top +5.0 ps at FF; flat 22.2 ps at SS, 3.7 ps at FF | slice +0.22 ps at FF; top +3.7 ps at FF; flat 20.9 ps at SS, 2.9 ps at FF |
-| Routing, DRC, LVS | clean | slice: no router markers, `drc` and `lvs` pass; top: no router markers, `lvs` and `routing` pass, `drc` fails only on 2,976 M4 via pads inside the slice, where the deck does not see the tile-buffer macros' pins (a `tool:` row; our stand-in passes) | as release 1.1, with 2,884 such markers |
+| Routing, DRC, LVS | clean | slice: no router markers, `drc` and `lvs` pass; top: no router markers, `lvs` and `routing` pass, `drc` fails only on 2,976 M4 via pads inside the slice, where the deck does not see the tile-buffer macros' pins (a `tool:` row; our stand-in passes) | as release 1.2, with 2,884 such markers |
 | Ring clock, asynchronous | 100 MHz | met at the top, crossings pass | met, crossings pass |
 | Max transition, data | 60 ps | none over in `signoff` at either level | none over (slice worst 58.7 ps at SS) |
 | Max transition, clock | 40 ps | none over at any corner (slice worst 37.5 ps, top 38.1 ps, both at SS) | slice worst 39.8 ps, top 37.7 ps |
 | Clock trunks on M5-M6 (slice), M6-M7 (top) | at least 95% | slice 95.3%, top 95.3% | **slice 94.1%**, top 95.8% |
 | Skew across the hierarchy | 100 ps | 44.1 ps at SS, 42.3 ps at FF (flat timing, spread of the late arrivals) | 48.9 ps at SS, 47.0 ps at FF |
 | Slice channel registers against the top's mean arrival | within 30 ps | -12.5 to +18.2 ps at SS, +3.0 to +25.0 ps at FF | not measured |
-| Channel ports, ring ports | 400 ps, 4.5 ns | in the constraints, met at the top; the slice takes 0.52 ns of the channel budget | as release 1.1 |
+| Channel ports, ring ports | 400 ps, 4.5 ns | in the constraints, met at the top; the slice takes 0.52 ns of the channel budget | as release 1.2 |
 | SLVT share | at most 32% | slice 7.5%, top 8.6% | slice 7.2%, top 8.6% |
 | Slice utilization | 52% within 2 points | 52.9% routed, 114.0 x 153.4 um | 52.8% |
 | Channels between slices | at most 12 um | 10.08, 9.94 and 10.08 um | the same |
@@ -60,7 +63,7 @@ channel inputs.
 
 The top's die is 529.7 x 353.2 um less its notch (run `top_route_strip15`),
 and `signoff` puts the top's power at 513 mW, 124 mW of it in each slice
-(run `make_signoff_r14`).
+(run `make_signoff_r15`).
 
 ## RTL freeze
 
@@ -103,8 +106,11 @@ chain on the final databases and the four-state reset simulation. It fails
 unless `signoff` gives SIGNOFF PASS at both levels and every script
 passes. It takes hours and runs outside CI. From a clean checkout of
 commit 40738eb it ran end to end in 2 hours 59 minutes on 8 threads, beside
-another run for its first hour (run `make_signoff_r14`, below), and from
-commit af4ba2f in 2 hours 39 minutes alone (run `make_signoff_r13`). Each level's verdict and figures go into
+another run for its first hour (run `make_signoff_r14`), and from commit
+af4ba2f in 2 hours 39 minutes alone (run `make_signoff_r13`). On a build
+machine with slower cores each step of the run of commit 22a6114 took about
+twice as long (run `make_signoff_r15`, below). Each level's verdict and
+figures go into
 `runs/signoff.csv`. The slice's ECO stage starts with a hold repair on the
 extracted database that adds buffers only at the endpoints under its margin
 (`flow/eco_hold.tcl`). The ECO stage ends at both levels with a step that repairs the
@@ -120,8 +126,12 @@ ones. The maximum transition on data nets is set in the SDC and judged by
 `make handoff` writes both levels' hand-off views under
 `build/handoff/<level>/`: the routed database (ODB and DEF), GDS, LEF,
 Liberty at SS, TT and FF, the netlist, one SPEF (the kit's extraction rules
-have one corner) and the SDC of each mode. The integration notes list each
-view with what it is written from. The trunk-layer report of each level
+have one corner) and the SDC of each mode, each mode from a session of its
+own. It fails when a written shift SDC declares a false path on a scan port,
+or either mode's file lacks its clock, scan budgets or `scan_en` case
+(`scripts/handoff_sdc.sh`; `make handoff-sdc-refuses-damage` shows it
+refusing a shift file with the functional false paths). The integration notes
+list each view with what it is written from. The trunk-layer report of each level
 lands in `build/checks/<level>/trunk_report.txt` (`make trunk-report-<level>`),
 and `make tech-check` shows that the long-life set-up under `tech/`
 regenerates unchanged from the installed kit and that the loose policy is
@@ -152,35 +162,40 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 kit under
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | run table, run records and layout pictures |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the design of commit 40738eb. Its `make signoff` ran from a
-clean clone at 8 threads, with no step by hand, in 2 hours 59 minutes (run
-`make_signoff_r14`), and ended with `make signoff: failed: signoff-lxc`,
-for the two `tool:` rows below. The slice's final database is byte for
-byte that of `make_signoff_r13`, the top's that of run `top_balance`.
+Release 1.2 is the design of commit 22a6114. Its `make signoff` ran from a
+clean clone at 8 threads, with no step by hand (run `make_signoff_r15`).
+Both levels were built, their hand-off views written and `signoff` run on
+each by 22:28, 5 hours 13 minutes after the start, on a machine whose cores
+take about twice as long as before. Its own-script step was still running
+when the release was recorded, so the own scripts, the scan shift and the
+four-state simulation below were run by hand from a second checkout of
+the same commit on the run's databases (run record `make_signoff_r15`).
 
 | Step | Verdict |
 |---|---|
+| `make handoff`, both levels | views written, and the new SDC check passes at both levels |
 | `signoff` on `lxc_slice` | SIGNOFF PASS (27 passed) |
-| `signoff run --release`, `lxc_slice` | SIGNOFF PASS (29 passed, `lock` included) |
-| `signoff` on `lxc` | SIGNOFF OPEN: only `ir` and `drc` open, on their `tool:` rows; 26 checks pass |
-| `signoff run --release`, `lxc` | SIGNOFF FAIL (28 passed, `lock` included): `ir` and `drc` fail on the figures of their `tool:` rows, since the release bars allow no open item |
+| `signoff` on `lxc` | SIGNOFF OPEN: only `ir` and `drc` open, on their `tool:` rows (4.253% and 5.0046% drop, 2,976 M4.W.3 markers); 26 checks pass |
 | own scripts, both levels | all pass: clock slew, trunk share (95.3% at both levels), SLVT share, floorplan figures, flat timing and skew with the channel registers against the top's mean, our drop (1.16%, 1.36%) and the DRC stand-in (2,976 of 2,976 markers) |
 | scan shift on the final databases | pass, 8 chains in the slice and 5 at the top |
 | four-state reset simulation | pass, all three cases |
 
-Against release 1.0, release 1.1 closes the slice's trunk share (the trunk
-guides below M5 cut to the loads' pins, run record `slice_trunk_guides`),
-gives the timing views check arcs measured with the derates (run record
-`top_derated_views`) and balances the top's clock to the slices' channel
-registers (run record `top_balance`). Its RTL, constraints, long-life
-set-up and sign-off configurations are those of release 1.0.
+Against release 1.1, release 1.2 changes only the hand-off SDC of the
+`shift` mode at both levels. It is now written from a session of its own,
+so it times the scan ports, where the earlier flow carried the functional
+false paths into it, and `make handoff` checks that. The routed databases
+do not depend on that change, and every figure that we compared equals
+release 1.1's. They were not compared byte for byte, because the databases
+of run `make_signoff_r14` are not on this build machine. `signoff run
+--release` was not run for release 1.2. For release 1.1 it gave SIGNOFF PASS
+at the slice (29 passed, `lock` included) and SIGNOFF FAIL at the top (28
+passed), on the figures of the two `tool:` rows alone, since the release
+bars allow no open item.
 
 The hand-off views of both levels were written by the run under
-`build/handoff/`, as listed in the integration notes. The two `--release`
-runs read the run's databases from a work tree of commit 40738eb, so that
-`lock` compared the limits too.
+`build/handoff/`, as listed in the integration notes.
 
 ## Open items
 
@@ -189,11 +204,11 @@ runs read the run's databases from a work tree of commit 40738eb, so that
   slice's via pads over the tile-buffer macros, whose pins the deck does not
   see inside the slice's GDS (2,976 M4.W.3 markers). Both were tried again
   with `signoff` 1.6d in runs `top_tool_rows_retry`, `top_signoff_r9`,
-  `make_signoff_r11`, `top_ir_retry`, `make_signoff_r13` and
-  `make_signoff_r14`, with the same results. Our own drop analysis
+  `make_signoff_r11`, `top_ir_retry`, `make_signoff_r13`,
+  `make_signoff_r14` and `make_signoff_r15`, with the same results. Our own drop analysis
   (`make ir-spread-lxc`, 1.16% and 1.36%) and `make drc-standin-lxc` stand
   in for them and pass.
-- Thin margins in release 1.1: flat setup at SS is +3.1 ps, on the path from
+- Thin margins in release 1.2: flat setup at SS is +3.1 ps, on the path from
   the one reset pipeline register that synthesis keeps for all four spines
   (`u_spine3.u_reset_pipe.stage_n[1]`) to slice 3's `rst_n`, 286 um away;
   hold at FF is +3.65 ps in the slice and +3.7 ps flat; the trunk share
@@ -206,7 +221,7 @@ runs read the run's databases from a work tree of commit 40738eb, so that
   timing stays the judge of paths into the slices.
 - The top's Liberty views give a `core_clk` clock-tree path that is no
   insertion delay: at TT and FF its minimum lies above its maximum (361.3
-  and 242.4 ps at TT, 294.2 and 199.7 ps at FF in run `make_signoff_r14`),
+  and 242.4 ps at TT, 294.2 and 199.7 ps at FF in run `make_signoff_r15`),
   and at SS both lie far below the registers' arrivals. The integration
   notes give the insertion delay from flat timing. The view writer was not
   traced.
@@ -225,7 +240,7 @@ runs read the run's databases from a work tree of commit 40738eb, so that
   markers in run `slice_eco_hold` where the final database had none. The
   step logs give the final count.
 
-Both columns of the table above describe releases: release 1.1 is commit
-40738eb (run `make_signoff_r14`), release 1.0 commit b534c3c (run
-`make_signoff_r11`). Main after 40738eb has changed only records and
+Both columns of the table above describe releases: release 1.2 is commit
+22a6114 (run `make_signoff_r15`), release 1.0 commit b534c3c (run
+`make_signoff_r11`). Main after 22a6114 has changed only records and
 documents.
