@@ -9,9 +9,7 @@ are in the Interface document, and the floorplan, clock and power grid are
 derived in the specification.
 
 The figures below come from run ``make_signoff_r15``, a ``make signoff``
-from a clean checkout of commit 22a6114, which is release 1.2, with the
-figures of our own scripts measured on that run's databases as its run record
-describes. The timing,
+from a clean checkout of commit 22a6114, which is release 1.2. The timing,
 clock and power figures are estimates (see SRAM views), and the top is not
 signed off (see Status).
 

@@ -70,7 +70,7 @@ It started at 17:15. Every step was run by make and none by hand.
      - 22:28
    * - own scripts, scan shift, four-state simulation
      - 22:28
-     - still running when this record was written (22:55)
+     - 23:03
 
 The machine is slower than the one of run ``make_signoff_r14``: each step
 took about twice as long (the slice's ``signoff`` 19 against 9 minutes).
@@ -163,13 +163,19 @@ unchanged. ``signoff run --release`` was not run.
 Own scripts
 -----------
 
-The run's own-script step had begun when this record was written. So that
-the documents could give every figure, the same targets were run by hand
+The run ended at 23:03, 5 hours 48 minutes after its start, with::
+
+    make signoff: failed: signoff-lxc
+
+which is the top's SIGNOFF OPEN on its two ``tool:`` rows. Its own scripts
+(24 verdict lines, all passed, no FAIL line), the scan shift and the
+four-state simulation passed. So that the documents could be written while
+the top's sign-off went on, the same targets had been run by hand
 from a second checkout of commit 22a6114 whose ``build/flow`` is the run's,
 beside the top's sign-off (``make own-checks`` target by target, with
 ``SIGNOFF_lxc`` naming the run's sign-off folder for the DRC stand-in, then
 ``make scan-shift-lxc_slice scan-shift-lxc SCAN_STAGE=6_final`` and ``make
-fourstate``). All passed::
+fourstate``). They gave the same figures, and all passed::
 
     flat_timing: SS func: worst setup slack 3.1 ps
     flat_timing: SS func: core_clk mean arrival at the top's 2685 registers 521.3 ps, at both levels' 27991 524.4 ps

@@ -112,4 +112,4 @@ top_balance (lxc),final database (top rebuilt on make_signoff_r13's slice with t
 make_signoff_r14 (lxc_slice),sign-off (SIGNOFF PASS; release bars pass; database byte for byte that of make_signoff_r13),15.0,0.0,3.7,0,0,7213
 make_signoff_r14 (lxc),sign-off (SIGNOFF OPEN: ir and drc open on tool rows with their stand-ins passing; every own script passes; flat timing +3.1 ps at SS),13.4,0.0,5.0,0,0,3519
 make_signoff_r15 (lxc_slice),sign-off (SIGNOFF PASS; hand-off SDC written one mode a session and checked; figures those of make_signoff_r14),15.0,0.0,3.7,0,0,7213
-make_signoff_r15 (lxc),sign-off (SIGNOFF OPEN: ir and drc open on tool rows; own scripts run by hand on the run's databases all pass; flat timing +3.1 ps at SS),13.4,0.0,5.0,0,0,3519
+make_signoff_r15 (lxc),sign-off (SIGNOFF OPEN: ir and drc open on tool rows; every own script passes; flat timing +3.1 ps at SS),13.4,0.0,5.0,0,0,3519

@@ -166,12 +166,12 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 kit under
 
 Release 1.2 is the design of commit 22a6114. Its `make signoff` ran from a
 clean clone at 8 threads, with no step by hand (run `make_signoff_r15`).
-Both levels were built, their hand-off views written and `signoff` run on
-each by 22:28, 5 hours 13 minutes after the start, on a machine whose cores
-take about twice as long as before. Its own-script step was still running
-when the release was recorded, so the own scripts, the scan shift and the
-four-state simulation below were run by hand from a second checkout of
-the same commit on the run's databases (run record `make_signoff_r15`).
+It ran end to end in 5 hours 48 minutes, on a machine whose cores take
+about twice as long as before, and ended with `make signoff: failed:
+signoff-lxc`, for the two `tool:` rows below. Every own script, the scan
+shift and the four-state simulation passed in it, as they had in a run by
+hand from a second checkout of the same commit on the run's databases,
+made while the top's sign-off went on (run record `make_signoff_r15`).
 
 | Step | Verdict |
 |---|---|
