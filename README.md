@@ -88,7 +88,10 @@ minutes alone from a clean checkout of commit 3a7661f with an empty HOME on
 8 threads, 15.1 minutes from commit a5e22bf beside a `make signoff` run and
 16.1 minutes from commit 7034666 beside a `signoff` run of the top, and
 14.5 minutes from commit 9bea0e1 beside a `signoff run --release` of the
-top; in one line, as before commit a5e22bf, it took 28.5 minutes alone.
+top; in one line, as before commit a5e22bf, it took 28.5 minutes alone. On
+the slower build machine of run `make_signoff_r15` it took 26.9 minutes from
+commit d1fca26, alone but for the first four minutes, above the 20-minute
+aim.
 
 `make signoff` builds every level to GDS through the clock tree, routing and
 the ECO stage, writes the hand-off views (`make handoff`, below), runs
