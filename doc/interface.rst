@@ -570,8 +570,9 @@ Resets
    * - ``ring_rst_n`` alone
      - 8 ``ring_clk`` cycles
      - Clears the ring node. ``ring_out_valid`` and ``ring_out_irq`` are low.
-       An access in progress may or may not take effect, and gets no
-       response. Core registers and jobs are not affected.
+       An access that is not answered before the node enters reset may or
+       may not take effect, and gets no response. Core registers and jobs are
+       not affected.
    * - both
      - 8 ``ring_clk`` cycles
      - Everything above.
