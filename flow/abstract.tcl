@@ -113,6 +113,47 @@ if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/$block.lef
 }
 
+# SUPPLY PIN PIECES
+# The drop analysis at the level above feeds a block's current into one node at the middle of each
+# supply pin shape. The slice draws its current along the whole of each M6 strap, through its M5
+# straps, so each strap is written as pieces of the M5 pitch. Their union is the strap as drawn.
+set supply_pin_pieces_um {lxc_slice 5.4}
+if {$corner eq "SS" && [dict exists $supply_pin_pieces_um $block]} {
+    set supply_pin_piece_um [dict get $supply_pin_pieces_um $block]
+    set file [open $out_dir/$block.lef]
+    set lines [split [read $file] "\n"]
+    close $file
+    set kept {}
+    set supply_pin ""
+    set pieces 0
+    foreach line $lines {
+        if {[regexp {^\s*PIN (\S+)\s*$} $line -> pin]} { set supply_pin "" }
+        if {[regexp {^\s*USE (POWER|GROUND) ;} $line]} { set supply_pin $pin }
+        if {[regexp {^\s*END (\S+)\s*$} $line -> ended] && $ended eq $supply_pin} { set supply_pin "" }
+        if {$supply_pin ne "" && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+            set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+            set start [expr {$horizontal ? $x0 : $y0}]
+            set end [expr {$horizontal ? $x1 : $y1}]
+            for {set low $start} {$low < $end - 1e-6} {set low $high} {
+                set high [expr {min($low + $supply_pin_piece_um, $end)}]
+                if {$horizontal} {
+                    lappend kept [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $low $y0 $high $y1]
+                } else {
+                    lappend kept [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x0 $low $x1 $high]
+                }
+                incr pieces
+            }
+            continue
+        }
+        lappend kept $line
+    }
+    if {$pieces == 0} { error "abstract: no supply pin shapes in $out_dir/$block.lef" }
+    set file [open $out_dir/$block.lef w]
+    puts -nonewline $file [join $kept "\n"]
+    close $file
+    puts "abstract: supply pins written as $pieces pieces of at most $supply_pin_piece_um um"
+}
+
 # NOTCH
 # The abstract blocks the whole bounding box on every layer. The die of an L-shaped level leaves its
 # notch to the chip, so each obstruction becomes the die's rectangles, cut at every corner's height.
