@@ -28,9 +28,15 @@ Checks
 * Registers: counters, ``STATUS``, ``IRQ_STATUS`` and ``ring_out_irq``, and
   the error bit of every ring response.
 * The ring: every flit for another node forwarded on time, no response
-  without an access, and in the ``ring`` run no free output slot left empty
-  once a response is due, where due means after the latency that the same
-  accesses show on an empty ring.
+  without an access, and in every run the response latency that the
+  Interface states for ``core_clk`` at 1.0 GHz. A response to a request
+  sampled at ring edge k must not be on ``ring_out`` before edge k+7, and must
+  be there at the latest in the first ring cycle from edge k+8 on in which the
+  node has no flit to forward. Core resets do not suspend the check. It ends
+  for an access at the fourth edge that samples ``ring_rst_n`` low, where the
+  node enters reset, because the Interface gives no response to an access
+  that is not answered by then. Runs at another ``core_clk`` period are not
+  judged.
 * A watchdog fails any run that stops making progress.
 
 Runs
@@ -82,7 +88,9 @@ Runs
        at the minimum length.
    * - ``ring_reset``
      - Ring reset in mid-traffic, and the first access at the end of the
-       quiet time.
+       quiet time. A ring reset sampled low 1 to 8 ring edges after a read
+       of ``ID`` or of a channel's ``CORRECTED`` is sampled. The read must be
+       answered from 6 edges on and must not be from 4 edges down.
    * - ``both_reset``
      - Both resets together from a random state, and accesses in the first
        cycle after each reset.
@@ -245,6 +253,47 @@ about 5 s.
 
 We therefore list it as an equivalent mutant, with this proof as the reason.
 
+Ring response latency
+---------------------
+
+The ring monitor used to judge a response slot only against the latency that
+the same accesses showed on an empty ring in the ``ring`` run. It now holds
+every response to the latency that the Interface states (Register ring). We
+built the testbench against two copies of the RTL, each in a folder of its
+own. One holds the response in the node for one more ring cycle (a register
+on ``done``), and the other takes the acknowledge in the ring half of the
+handshake through one flop instead of the synchroniser's two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - RTL as it stands
+     - Response one cycle late
+     - Response one cycle early
+   * - empty-ring bound
+     - 12 of 12 runs pass
+     - 12 of 12 runs pass (11 cycles measured)
+     - 12 of 12 runs pass (9 cycles measured)
+   * - stated latency
+     - 12 of 12 runs pass
+     - 12 of 12 runs fail
+     - 12 of 12 runs fail
+
+The failing runs report, for example::
+
+  free ring slot from edge k+8 after the request for 0120 at edge k left without its response
+  response for 0010 on ring_out from edge k+6 after its request at edge k, before k+7
+
+On the RTL as it stands the 12 runs judge 5,727 responses. 4,850 are on
+``ring_out`` from edge k+7, 872 from edge k+8 and 5 later, behind forwarded
+flits in the ``ring`` run. Each run prints its own counts. With a print added
+to a copy of the testbench, the core half raised its acknowledge 11.0 to
+12.0 ns after the request for a read of a slice's counters, and within 10 ns
+for every other access. The counter reads are therefore on ``ring_out`` from
+edge k+8 at every ring phase that the seeds give. An acknowledge later than
+about 20 ns would put them past the bound.
+
 Open points
 -----------
 
@@ -261,10 +310,6 @@ Open points
   output open, as it already was for the first edges of every later reset,
   and the gate-level runs pass (24 of 24). The Interface's Resets section
   states when the node is in reset.
-* The Interface gives the ring node's response latency as 7 or 8 ring
-  cycles at 1.0 GHz, but the testbench checks the response slot only against
-  the latency that the same accesses show on an empty ring, so a response
-  that is ready later than the stated latency goes unseen.
 * The scan shift passes on the slice's final database (8 chains) and on the
   top's (its own 5 chains), in zero delay (runs ``make_signoff_r11``,
   ``make_signoff_r14`` and ``make_signoff_r15``).

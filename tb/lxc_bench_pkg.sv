@@ -184,7 +184,11 @@ package lxc_bench_pkg;
     virtual lxc_bench_if vif;
 
     function new(virtual lxc_bench_if bench_if);
+      real core_period;
       vif = bench_if;
+      core_period = 1.0;
+      void'($value$plusargs("period_ns=%f", core_period));
+      latency_stated = core_period > 0.99 && core_period < 1.01;
     endfunction
 
     // REGISTER MAP
@@ -248,7 +252,11 @@ package lxc_bench_pkg;
 
     // RING MONITOR
     // The node is judged to take flits from the fourth edge that samples the
-    // ring reset released. Around the fall of the reset its behaviour is open.
+    // ring reset released. Around the fall of the reset its outputs are
+    // judged loosely. Its registers still load normally up to the third edge
+    // that samples the reset low, so the response latency is judged up to
+    // there, and an access still unanswered when the node enters reset is
+    // lost without a response.
     bit        access_open = 1'b0;
     bit [7:0]  access_tag = 8'h00;
     bit [15:0] access_address;
@@ -263,42 +271,94 @@ package lxc_bench_pkg;
     int        ring_low_edges = 0;
     int        ring_high_edges = 0;
     bit        ring_was_reset = 1'b0;
+    bit        node_working = 1'b0;  // the node's registers load normally at this edge
+    bit        node_was_working = 1'b0;
     longint    responses = 0;
     longint    forwarded = 0;
     longint    monitor_cycle = 0;
     longint    access_start;
     longint    access_latency;
-    int        slot_bound = 0;       // ring cycles after which a free output slot must carry the response, 0 unchecked
+
+    // Response latency
+    bit        latency_stated;       // the Interface gives the latency for core_clk at 1.0 GHz only
+    bit        request_taken;
+    longint    request_edge;
+    bit        latency_failed;
+    longint    answered_after_7 = 0;
+    longint    answered_after_8 = 0;
+    longint    answered_later = 0;   // behind flits to forward
 
     function automatic bit response_matches(bit [63:0] flit);
       return access_open && !access_done && flit[51:50] == 2'd2 && flit[55:52] == 4'd1 &&
              flit[63:56] == access_tag && flit[47:32] == access_address;
     endfunction
 
+    function automatic bit request_matches(bit [63:0] flit);
+      return access_open && flit[51:50] == {1'b0, access_write} && flit[55:52] == 4'd1 &&
+             flit[63:56] == access_tag && flit[47:32] == access_address;
+    endfunction
+
+    // A request sampled at edge k is answered in the output cycle that starts
+    // at edge k+7 or later, and at the latest in the first cycle from edge
+    // k+8 on that carries no forwarded flit. The output cycle judged here
+    // started at the edge before this one.
+    function automatic void judge_latency();
+      longint delay;
+      bit response;
+      response = !forward_due[1] && vif.ring_out_valid && response_matches(vif.ring_out_data);
+      if (!latency_stated || !node_was_working || !access_open || access_done || latency_failed)
+        return;
+      if (!request_taken) begin
+        if (response) begin
+          fail($sformatf("response for %04x on ring_out without a request taken by the node", access_address));
+          latency_failed = 1'b1;
+        end
+        return;
+      end
+      delay = monitor_cycle - 1 - request_edge;
+      if (response) begin
+        if (delay < 7) begin
+          fail($sformatf("response for %04x on ring_out from edge k+%0d after its request at edge k, before k+7",
+                         access_address, delay));
+          latency_failed = 1'b1;
+        end else if (delay == 7)
+          answered_after_7++;
+        else if (delay == 8)
+          answered_after_8++;
+        else
+          answered_later++;
+      end else if (!forward_due[1] && delay >= 8) begin
+        fail($sformatf("free ring slot from edge k+%0d after the request for %04x at edge k left without its response",
+                       delay, access_address));
+        latency_failed = 1'b1;
+      end
+    endfunction
+
     task automatic ring_monitor();
-      bit taking;
       bit opening;
       bit quiet;
       forever begin
         @(posedge vif.ring_clk);
         monitor_cycle++;
+        node_was_working = node_working;
 
         if (!vif.ring_rst_n) begin
           ring_low_edges++;
           ring_high_edges = 0;
           ring_was_reset = 1'b1;
-          if (access_open)
-            access_lost = 1'b1;
         end else begin
           ring_high_edges++;
           ring_low_edges = 0;
         end
-        taking = vif.ring_rst_n && ring_was_reset && ring_high_edges >= 4;
+        node_working = vif.ring_rst_n ? ring_was_reset && ring_high_edges >= 4 : node_working && ring_low_edges <= 3;
+        if (access_open && !vif.ring_rst_n && !node_working)
+          access_lost = 1'b1;
         opening = !vif.ring_rst_n && ring_low_edges <= 4;
         quiet = (!vif.ring_rst_n && ring_low_edges > 4) || (vif.ring_rst_n && ring_was_reset && ring_high_edges <= 4);
 
         // Outputs
         // A flit sampled at edge k is on ring_out from edge k+1 to k+2.
+        judge_latency();
         if (quiet && (vif.ring_out_valid || vif.ring_out_irq))
           fail($sformatf("ring output high in ring reset (valid %0b irq %0b)", vif.ring_out_valid, vif.ring_out_irq));
         if (output_open != 2'b00) begin
@@ -327,21 +387,25 @@ package lxc_bench_pkg;
               access_latency = monitor_cycle - access_start;
               responses++;
             end
-          end else if (slot_bound > 0 && access_open && !access_done && monitor_cycle - access_start > slot_bound)
-            fail($sformatf("free ring slot %0d cycles after the request of %04x left without its response",
-                           monitor_cycle - access_start, access_address));
+          end
         end
 
         // Inputs
+        // A flit sampled at the last edge before the node enters reset is
+        // never forwarded.
         output_open = {output_open[0], opening};
-        forward_due[1] = forward_due[0];
+        forward_due[1] = forward_due[0] && node_working;
         forward_flit[1] = forward_flit[0];
         forward_due[0] = 1'b0;
-        if (vif.ring_in_valid && taking)
+        if (vif.ring_in_valid && node_working) begin
           if (!(vif.ring_in_data[55:52] == 4'd1 && vif.ring_in_data[51:50] < 2'd2)) begin
             forward_due[0] = 1'b1;
             forward_flit[0] = vif.ring_in_data;
+          end else if (!request_taken && request_matches(vif.ring_in_data)) begin
+            request_taken = 1'b1;
+            request_edge = monitor_cycle;
           end
+        end
       end
     endtask
 
@@ -366,6 +430,8 @@ package lxc_bench_pkg;
       access_write = write;
       access_done = 1'b0;
       access_lost = 1'b0;
+      request_taken = 1'b0;
+      latency_failed = 1'b0;
       access_open = 1'b1;
       access_start = monitor_cycle;
       ring_send(write, address, data, access_tag);
@@ -1571,19 +1637,9 @@ package lxc_bench_pkg;
       for (int i = 0; i < 4; i++)
         reg_expect(FMT_DATA_ADDR + 16'(4 * i), format_entry[37][32*i +: 32]);
 
-      // Flits for other nodes pass while accesses wait for free slots. A
-      // response must leave in the first free slot once it can be ready,
-      // that is after the latency of the same accesses on an empty ring.
-      // The last access waits behind 30 full slots.
-      for (int i = 0; i < 3; i++) begin
-        reg_expect(ID_ADDR, ID_VALUE);
-        if (access_latency > slot_bound)
-          slot_bound = int'(access_latency);
-        reg_expect(FMT_CMD_ADDR, 32'h100 | 32'(entry_map[37]));
-        if (access_latency > slot_bound)
-          slot_bound = int'(access_latency);
-      end
-      $display("ring: responses return %0d ring cycles after the request on an empty ring", slot_bound);
+      // Flits for other nodes pass while accesses wait for free slots, and
+      // the monitor requires each response in the first free slot once it
+      // is ready. The last access waits behind 30 full slots.
       foreign_rate = 60;
       for (int i = 0; i < 12; i++)
         reg_expect(ID_ADDR, ID_VALUE);
@@ -1597,7 +1653,6 @@ package lxc_bench_pkg;
       join
       if (access_latency <= 30)
         fail($sformatf("response came %0d ring cycles after its request through 30 full slots", access_latency));
-      slot_bound = 0;
       if (forwarded < 20)
         fail($sformatf("only %0d flits forwarded", forwarded));
 
@@ -1879,6 +1934,35 @@ package lxc_bench_pkg;
         wait_idle(4'hf);
         check_all();
       end
+
+      // Ring reset sampled low from edge k+delay after a read sampled at
+      // edge k. The node enters reset at edge k+delay+3, so the response is
+      // due before that from a delay of 6 on and impossible up to 4. The
+      // counter read crosses to a slice and is ready a cycle later than ID.
+      for (int delay = 1; delay <= 8; delay++)
+        for (int slow = 0; slow < 2; slow++) begin
+          fork
+            ring_access(1'b0, slow ? channel_register(delay % 4, CORRECTED_OFFSET) : ID_ADDR, 32'h0,
+                        read_data, error, answered);
+            begin
+              do begin
+                @(posedge vif.ring_clk);
+                #0.5;
+              end while (!request_taken);
+              repeat (delay - 1) @(posedge vif.ring_clk);
+              #2.0;
+              ring_reset_pulse();
+            end
+          join
+          ring_wait(5);
+          if (delay >= 6 && (!answered || error || !slow && read_data != ID_VALUE))
+            fail($sformatf("read of %04x not answered with the ring reset %0d edges after its request",
+                           access_address, delay));
+          if (delay <= 4 && answered)
+            fail($sformatf("read of %04x answered with the ring reset %0d edges after its request",
+                           access_address, delay));
+        end
+      reg_expect(ID_ADDR, ID_VALUE);
     endtask
 
     task automatic test_both_reset();
@@ -1956,6 +2040,11 @@ package lxc_bench_pkg;
 
       ring_wait(4);
       $display("%0d ring responses, %0d flits forwarded, %0.1f us", responses, forwarded, $realtime / 1000.0);
+      if (latency_stated)
+        $display("ring latency: responses from edge k+7 %0d, from k+8 %0d, later behind forwarded flits %0d",
+                 answered_after_7, answered_after_8, answered_later);
+      else
+        $display("ring latency: not judged, core_clk is not at 1.0 GHz");
     endtask
 
   endclass
