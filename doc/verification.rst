@@ -88,9 +88,10 @@ Runs
        at the minimum length.
    * - ``ring_reset``
      - Ring reset in mid-traffic, and the first access at the end of the
-       quiet time. A ring reset sampled low 1 to 8 ring edges after a read
-       of ``ID`` or of a channel's ``CORRECTED`` is sampled. The read must be
-       answered from 6 edges on and must not be from 4 edges down.
+       quiet time. A ring reset first sampled low 1 to 8 ring edges after
+       the edge that samples a read of ``ID`` or of a channel's
+       ``CORRECTED``. The read must be answered when the reset comes 6 or
+       more edges later, and must not be when it comes 4 or fewer.
    * - ``both_reset``
      - Both resets together from a random state, and accesses in the first
        cycle after each reset.
@@ -256,13 +257,13 @@ We therefore list it as an equivalent mutant, with this proof as the reason.
 Ring response latency
 ---------------------
 
-The ring monitor used to judge a response slot only against the latency that
-the same accesses showed on an empty ring in the ``ring`` run. It now holds
-every response to the latency that the Interface states (Register ring). We
-built the testbench against two copies of the RTL, each in a folder of its
-own. One holds the response in the node for one more ring cycle (a register
-on ``done``), and the other takes the acknowledge in the ring half of the
-handshake through one flop instead of the synchroniser's two.
+The ring monitor holds every response to the latency that the Interface
+states (Register ring). The earlier bound, the latency that the same accesses
+showed on an empty ring in the ``ring`` run, is compared with it below on two
+copies of the RTL, each in a folder of its own. One holds the response in the
+node for one more ring cycle (a register on ``done``), and the other takes
+the acknowledge in the ring half of the handshake through one flop instead of
+the synchroniser's two.
 
 .. list-table::
    :header-rows: 1
