@@ -13,10 +13,12 @@ layout = pya.Layout()
 layout.dbu = 0.00025
 cell = layout.create_cell(macro)
 
-# PIN SHAPES
-# Only ports are drawn. The obstructions stand for the macro's inside, which is not metal of ours.
+# SUPPLY PIN SHAPES
+# Only the supply ports are drawn. The signal pins are 24 nm squares, below the deck's minimum M4
+# width (64 M4.W.5 markers in the slice), and the obstructions stand for the macro's inside.
 inside_macro = False
 inside_port = False
+supply_pin = False
 layer = None
 shapes = 0
 for line in open(lef_file):
@@ -27,8 +29,12 @@ for line in open(lef_file):
         continue
     elif words[:2] == ["END", macro]:
         inside_macro = False
+    elif words[:1] == ["PIN"]:
+        supply_pin = False
+    elif words[:1] == ["USE"]:
+        supply_pin = words[1] in ("POWER", "GROUND")
     elif words[:1] == ["PORT"]:
-        inside_port = True
+        inside_port = supply_pin
     elif inside_port and words[:1] == ["END"]:
         inside_port = False
     elif inside_port and words[:1] == ["LAYER"]:
@@ -39,6 +45,6 @@ for line in open(lef_file):
         shapes += 1
 
 if shapes == 0:
-    sys.exit(f"macro_pins: no pin shapes of {macro} in {lef_file}")
+    sys.exit(f"macro_pins: no supply pin shapes of {macro} in {lef_file}")
 layout.write(gds_file)
-print(f"macro_pins: {shapes} pin shapes of {macro} written to {gds_file}")
+print(f"macro_pins: {shapes} supply pin shapes of {macro} written to {gds_file}")
