@@ -148,7 +148,7 @@ ASAP7_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= python3
 
 # The tile-buffer macro has no GDS. Its cell in the slice's GDS gets the supply pin shapes of its LEF, so
-# that a deck at the level above sees the metal that the slice's straps and wires land on.
+# that a deck at the level above sees the metal that the via pads of the slice's straps land on.
 extra_gds_lxc_slice := $(BUILD)/lxc_slice/fakeregfile_32x46.gds
 $(eval $(call routed_stages,lxc_slice))
 $(BUILD)/lxc_slice/6_final.gds: $(extra_gds_lxc_slice)
