@@ -132,6 +132,7 @@ $(BUILD)/$(1)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
 		--reference-dir $(BUILD)/$(1) --lef-files $(ASAP7_LEFS) $(extra_lefs_$(1))
 
+# The tile-buffer macros have no GDS, so their cells stay empty.
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/klayout.lyt
 	GDS_ALLOW_EMPTY='$(gds_allow_empty_$(1))' klayout -zz -rd design_name=$(1) -rd in_def=$$< -rd in_files="$(ASAP7_GDS) $(extra_gds_$(1))" \
 		-rd seal_file= -rd out_file=$$@ -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map= \
@@ -146,18 +147,8 @@ ASAP7_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)
 	$(ASAP7)/lef/fakeregfile_32x46.lef
 ASAP7_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= python3
-
-# The tile-buffer macro has no GDS. Its cell in the slice's GDS gets the supply pin shapes of its LEF, so
-# that a deck at the level above sees the metal that the via pads of the slice's straps land on.
-extra_gds_lxc_slice := $(BUILD)/lxc_slice/fakeregfile_32x46.gds
+gds_allow_empty_lxc_slice := fakeregfile.*
 $(eval $(call routed_stages,lxc_slice))
-$(BUILD)/lxc_slice/6_final.gds: $(extra_gds_lxc_slice)
-
-$(BUILD)/lxc_slice/macro_pins.sig: FORCE
-	flow/signature.sh $@ flow/macro_pins.py
-
-$(BUILD)/lxc_slice/fakeregfile_32x46.gds: $(BUILD)/lxc_slice/macro_pins.sig
-	$(PYTHON_EXE) flow/macro_pins.py $(ASAP7)/lef/fakeregfile_32x46.lef fakeregfile_32x46 $@
 
 # The top streams the slice's GDS as it stands, and fails without one. It is no prerequisite, so
 # the top never reroutes the slice. The format-table macros have no GDS. SLICE_VIEWS may name
@@ -165,7 +156,7 @@ $(BUILD)/lxc_slice/fakeregfile_32x46.gds: $(BUILD)/lxc_slice/macro_pins.sig
 slice_views := $(or $(SLICE_VIEWS),$(BUILD)/lxc_slice)
 extra_lefs_lxc := $(ASAP7)/lef/fakeram7_128x64.lef $(slice_views)/lxc_slice.lef
 extra_gds_lxc := $(slice_views)/6_final.gds
-gds_allow_empty_lxc := fakeram7.*
+gds_allow_empty_lxc := (fakeregfile|fakeram7).*
 $(eval $(call routed_stages,lxc))
 
 # The top floorplan starts from the slice's abstract.
