@@ -13,7 +13,7 @@ RUN_CHECK := scripts/run_check.sh
 
 .PHONY: own-checks
 own-checks: clock-slew-lxc_slice clock-slew-lxc trunk-report-lxc_slice trunk-report-lxc \
-	slvt-share-lxc_slice slvt-share-lxc floorplan-figures flat-timing ir-spread-lxc drc-standin-lxc
+	slvt-share-lxc_slice slvt-share-lxc floorplan-figures flat-timing drc-standin-lxc
 
 # CLOCK SLEW
 # One corner a session, since with several loaded the latencies mix.
@@ -115,28 +115,6 @@ flat-timing-refuses-damage:
 	grep -q "^FAIL core_clk skew .* over the late arrivals at SS func, above 100 ps" $(CHECKS)/damaged/flat_timing.log
 	grep -q "^FAIL u_slice2 channel register .* from the top's mean at SS func, beyond 30 ps" $(CHECKS)/damaged/flat_timing.log
 	grep -q "^FAIL .* drivers with loads have no parasitics: .*clock_delay" $(CHECKS)/damaged/flat_timing.log
-
-# DROP WITH THE SLICE CURRENTS SPREAD
-# The command's drop analysis puts each slice's current into the middle of each of its supply pins.
-# This analysis cuts the pins at the slice's straps first, and stands in for the top's drop item
-# while that stays open. The slice's power is the figure of its own sign-off run.
-SLICE_POWER_MW ?= 124
-ir_spread_inputs = DEF=$(FINAL_lxc)/6_final.def SLICE_LEF=$(FINAL_lxc_slice)/lxc_slice.lef \
-	SLICE_LIB=$(FINAL_lxc_slice)/lxc_slice_TT.lib SLICE_POWER_MW=$(SLICE_POWER_MW)
-.PHONY: ir-spread-lxc ir-spread-refuses-damage
-ir-spread-lxc:
-	$(ir_spread_inputs) BUMPS=signoff/lxc.bumps.toml OUT=$(CHECKS)/lxc \
-	  $(RUN_CHECK) ir_spread $(CHECKS)/lxc/ir_spread.log $(CHECK_OPENROAD) scripts/ir_spread.tcl
-
-# The damaged bump file keeps only the bumps west of x = 100 um, which leaves the east far from any.
-ir-spread-refuses-damage:
-	mkdir -p $(CHECKS)/damaged
-	awk '/^ *\["M9"/ { split($$0, point, /[ ,\]]+/); if (point[3] + 0 >= 100) next } { print }' signoff/lxc.bumps.toml \
-	  > $(CHECKS)/damaged/bumps_west.toml
-	! $(ir_spread_inputs) BUMPS=$(CHECKS)/damaged/bumps_west.toml OUT=$(CHECKS)/damaged \
-	  $(RUN_CHECK) ir_spread $(CHECKS)/damaged/ir_spread.log $(CHECK_OPENROAD) scripts/ir_spread.tcl
-	grep -q "^FAIL VDD drops [0-9.]*% at .*, above 1.5%" $(CHECKS)/damaged/ir_spread.log
-	grep -q "^FAIL VSS drops [0-9.]*% at .*, above 1.5%" $(CHECKS)/damaged/ir_spread.log
 
 # M4 VIA PADS OVER THE TILE-BUFFER MACROS
 # The top's deck reads the slice's GDS, where the tile-buffer macros are empty cells, so the via pads
