@@ -84,10 +84,9 @@ yet, the row says so.
      - serious
      - Each rail has its own 40 um bump grid, fed as 16 um footprints on M9.
        The split is 0.5% slice and 1.5% top.
-     - The slice's ``ir`` passes at 0.37% and 0.32% (run
-       ``make_signoff_r14``). At the top ``signoff`` feeds each slice pin at
-       one point (a ``tool:`` row), and our own analysis passes at 1.16% and
-       1.36% (run ``make_signoff_r14``, row 37).
+     - ``ir`` passes at 0.37% and 0.32% in the slice and at 0.95% and
+       1.05% at the top, with the slice's supply straps in pieces in its
+       abstract (run ``make_signoff_r16``).
    * - 10
      - 80 ps left to the top cannot hold the channel port buffer, the trunk
        derate and the slice's clock offset.

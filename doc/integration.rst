@@ -369,43 +369,34 @@ The static drop limit is 2% per rail, measured from the bumps across both
 levels. We share it as 1.5% in the top's grid and 0.5% in each slice's,
 because the top's grid carries every slice's current from the bumps and a
 slice's own drop from its pins is small. The drop analysis of ``signoff``
-feeds each slice's current into one point of each of its supply pins, where
-the slice draws it along the whole pin through its straps, so it reads far
-above the limit at the top. That row stays open as a fault of the command.
-Our own analysis (``make ir-spread-lxc``) cuts each slice pin at the slice's
-straps and stands in for it. Both analyses take the drop against a 0.70 V
-supply.
+feeds a hardened block's current into one node at the middle of each of its
+supply pin shapes. The slice draws its current along each M6 strap through
+its M5 straps every 5.4 um, so its abstract gives each supply strap as
+abutting pieces of 5.4 um, 1,176 in all. With one shape per strap the top
+read 4.25% and 5.00% (run ``make_signoff_r15``). Both levels take the drop
+against a 0.70 V supply.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Share
-     - Analysis
      - ``VDD``
      - ``VSS``
      - Run
    * - ``lxc_slice``
      - 0.5%
-     - ``signoff``, ``ir``
      - 0.37%
      - 0.32%
-     - ``make_signoff_r15``
+     - ``make_signoff_r16``
    * - ``lxc``
      - 1.5%
-     - ``signoff``, ``ir``, one point per slice pin (open)
-     - 4.25% at ``u_slice1``
-     - 5.00% at ``u_slice3``
-     - ``make_signoff_r15``
-   * - ``lxc``
-     - 1.5%
-     - ours, slice pins cut at the straps
-     - 1.16% at (318.5, 162.8) um
-     - 1.36% at (322.2, 163.1) um
-     - ``make_signoff_r15``
+     - 0.95% at ``u_format_table.u_ram_low``
+     - 1.05% at ``u_format_table.u_ram_high``
+     - ``make_signoff_r16``
 
-With our analysis the worst figures of the two levels add up to 1.53% on
-``VDD`` and 1.68% on ``VSS``.
+At the slices' pins the top's grid drops 0.41% on ``VDD`` and 0.47% on
+``VSS``. The worst figures of the two levels add up to 1.32% and 1.37%.
 
 SRAM views
 ----------
@@ -467,7 +458,8 @@ Where ``NO_ECO`` names a level, its final views are copies of the routed ones.
    * - LEF abstract
      - ``<level>.lef``
      - ``6_final.odb``, by ``write_abstract_lef`` with every occupied layer
-       bloated, and at the top each obstruction cut to the die's two
+       bloated. In the slice each supply strap is written as abutting pieces
+       of 5.4 um, and at the top each obstruction is cut to the die's two
        rectangles
      - ``flow/abstract.tcl`` in the SS session of the rule for
        ``build/flow/<level>/<level>.lef``

@@ -295,6 +295,10 @@ for every other access. The counter reads are therefore on ``ring_out`` from
 edge k+8 at every ring phase that the seeds give. An acknowledge later than
 about 20 ns would put them past the bound.
 
+In run ``make_signoff_r16`` the testbench with this check passed at both
+levels, on the RTL (``bench``, 15 and 16 items) and on the routed netlists
+(``gatesim``, 24 of 24 at each level), and ``mutants`` passed at both.
+
 Open points
 -----------
 

@@ -113,3 +113,9 @@ make_signoff_r14 (lxc_slice),sign-off (SIGNOFF PASS; release bars pass; database
 make_signoff_r14 (lxc),sign-off (SIGNOFF OPEN: ir and drc open on tool rows with their stand-ins passing; every own script passes; flat timing +3.1 ps at SS),13.4,0.0,5.0,0,0,3519
 make_signoff_r15 (lxc_slice),sign-off (SIGNOFF PASS; hand-off SDC written one mode a session and checked; figures those of make_signoff_r14),15.0,0.0,3.7,0,0,7213
 make_signoff_r15 (lxc),sign-off (SIGNOFF OPEN: ir and drc open on tool rows; every own script passes; flat timing +3.1 ps at SS),13.4,0.0,5.0,0,0,3519
+top_ir_cut_pins (lxc),sign-off ir only (make_signoff_r15's top read with the slice's supply pins in pieces; passed at 0.94/1.03% but with no slice power as the checkout held no slice report; not a valid figure),13.4,0.0,5.0,0,,3519
+slice_macro_pins (lxc_slice),sign-off drc and lvs only (tile-buffer cells given the LEF's pins in the slice GDS: 64 M4.W.5 with every pin drawn or signal pins on the pin purpose; 2286 nets open with the supply stripes alone; taken out),15.0,0.0,3.7,0,64,7213
+top_tool_rows_retry2 (lxc),sign-off ir and drc only (make_signoff_r15's databases; 4.253/5.0046% and 2976 M4.W.3 as before),13.4,0.0,5.0,0,2976,3519
+release_1_2_slice (lxc_slice),sign-off --release on make_signoff_r15's slice (SIGNOFF PASS; 29 passed with lock),15.0,0.0,3.7,0,0,7213
+make_signoff_r16 (lxc_slice),sign-off (SIGNOFF PASS; database of make_signoff_r15; abstract with the supply straps in pieces of 5.4 um),15.0,0.0,3.7,0,0,7213
+make_signoff_r16 (lxc),sign-off (ir passes at 0.95/1.05% in the power and ir run after the slice's; drc open on its tool row; every own script passes; flat timing +3.1 ps at SS; final DEF that of make_signoff_r15),13.4,0.0,5.0,0,0,3519

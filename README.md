@@ -10,46 +10,50 @@ register ring node and the slice spines. The design is built on ASAP7 at
 
 ![Placed top: the four slices along the south edge, the format-table macros and the top logic in the strip under the notch and at the south end of the north-west quarter](runs/lxc_place.png)
 
-Release 1.2 is the design of commit 22a6114. Run `make_signoff_r15`, a
-`make signoff` from a clean checkout of that commit at 8 threads with no
-step by hand, gave **SIGNOFF PASS** at the slice and **SIGNOFF OPEN** at the
-top, where only the two rows that stand open for faults of the command
-remain (the drop fed at one point of each slice pin, and the DRC deck that
-does not see the tile-buffer macros' pins inside the slice). Our stand-ins
-for those two rows pass, and so does every script of our own, flat timing
-across both levels included. Since only SIGNOFF PASS counts as signed off,
-the top is **not signed off** while those two rows stay open. Releases 1.1
-(commit 40738eb, run `make_signoff_r14`) and 1.0 (commit b534c3c, run
-`make_signoff_r11`) are superseded: their shift-mode hand-off SDC leaves
-every scan port untimed.
+Release 1.3 is the design of commit 9c31963. Run `make_signoff_r16`
+gave **SIGNOFF PASS** at the slice and **SIGNOFF OPEN** at the top, where
+only the row that stands open for a fault of the command remains (the DRC
+deck, which does not see the tile-buffer macros' pins inside the slice's
+GDS). The top's drop now passes in `signoff`, since the slice's abstract
+gives its supply straps in pieces at the pitch of the straps that draw the
+current. Our stand-in for the DRC row passes, and so does every script of
+our own, flat timing across both levels included. Since only SIGNOFF PASS
+counts as signed off, the top is **not signed off** while that row stays
+open. Run `make_signoff_r16` rebuilt what the change reaches from the build
+folder of run `make_signoff_r15`, a clean `make signoff` of release 1.2
+(commit 22a6114), whose slice database it keeps. Release 1.2 differs only
+in the slice's abstract. Releases 1.1 and 1.0 are superseded: their
+shift-mode hand-off SDC leaves every scan port untimed.
 
 ## Targets and results
 
 Timing, power and drop figures rest on the typical-only SRAM models, so
 they are estimates.
 
-The release 1.2 column gives run `make_signoff_r15` (commit 22a6114), the
+The release 1.3 column gives run `make_signoff_r16` (commit 9c31963), the
 release 1.0 column run `make_signoff_r11` (commit b534c3c); the bench
-figures come from the testbench's `turnaround` and `workload` runs. Release
-1.1 (run `make_signoff_r14`) gave the figures of release 1.2 in every row.
+figures come from the testbench's `turnaround` and `workload` runs. Releases
+1.1 and 1.2 (runs `make_signoff_r14` and `make_signoff_r15`) gave the
+figures of release 1.3 in every row but the top's drop in `signoff`, which
+read 4.25% and 5.00% there.
 
-| Target | Limit | Release 1.2 | Release 1.0 |
+| Target | Limit | Release 1.3 | Release 1.0 |
 |---|---|---|---|
 | Core clock, slice, SS 0.63 V 100 C, derates and uncertainty | 1.0 ns | setup +15.0 ps, extracted, every corner and mode met | setup +16.5 ps, every corner and mode met |
 | Core clock, top | 1.0 ns | met in `signoff` at every corner and mode (setup +13.4 ps at SS); flat across the hierarchy +3.1 ps at SS | met (setup +94.8 ps at SS); flat +42.4 ps at SS, on views without derates in their check arcs |
 | Hold at SS and FF | met | slice +3.65 ps at FF; top +5.0 ps at FF; flat 22.2 ps at SS, 3.7 ps at FF | slice +0.22 ps at FF; top +3.7 ps at FF; flat 20.9 ps at SS, 2.9 ps at FF |
-| Routing, DRC, LVS | clean | slice: no router markers, `drc` and `lvs` pass; top: no router markers, `lvs` and `routing` pass, `drc` fails only on 2,976 M4 via pads inside the slice, where the deck does not see the tile-buffer macros' pins (a `tool:` row; our stand-in passes) | as release 1.2, with 2,884 such markers |
+| Routing, DRC, LVS | clean | slice: no router markers, `drc` and `lvs` pass; top: no router markers, `lvs` and `routing` pass, `drc` fails only on 2,976 M4 via pads inside the slice, where the deck does not see the tile-buffer macros' pins (a `tool:` row; our stand-in passes) | as release 1.3, with 2,884 such markers |
 | Ring clock, asynchronous | 100 MHz | met at the top, crossings pass | met, crossings pass |
 | Max transition, data | 60 ps | none over in `signoff` at either level | none over (slice worst 58.7 ps at SS) |
 | Max transition, clock | 40 ps | none over at any corner (slice worst 37.5 ps, top 38.1 ps, both at SS) | slice worst 39.8 ps, top 37.7 ps |
 | Clock trunks on M5-M6 (slice), M6-M7 (top) | at least 95% | slice 95.3%, top 95.3% | **slice 94.1%**, top 95.8% |
 | Skew across the hierarchy | 100 ps | 44.1 ps at SS, 42.3 ps at FF (flat timing, spread of the late arrivals) | 48.9 ps at SS, 47.0 ps at FF |
 | Slice channel registers against the top's mean arrival | within 30 ps | -12.5 to +18.2 ps at SS, +3.0 to +25.0 ps at FF | not measured |
-| Channel ports, ring ports | 400 ps, 4.5 ns | in the constraints, met at the top; the slice takes 0.52 ns of the channel budget | as release 1.2 |
+| Channel ports, ring ports | 400 ps, 4.5 ns | in the constraints, met at the top; the slice takes 0.52 ns of the channel budget | as release 1.3 |
 | SLVT share | at most 32% | slice 7.5%, top 8.6% | slice 7.2%, top 8.6% |
 | Slice utilization | 52% within 2 points | 52.9% routed, 114.0 x 153.4 um | 52.8% |
 | Channels between slices | at most 12 um | 10.08, 9.94 and 10.08 um | the same |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.37% VDD, 0.32% VSS; top 4.25% and 5.00% in `signoff`, which feeds each slice pin at one point, and 1.16% VDD, 1.36% VSS in our own analysis with the pins cut at the slice's straps | slice 0.37%, 0.32%; top 4.25% and 5.00% in `signoff`, 1.11% and 1.31% in ours |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.37% VDD, 0.32% VSS; top 0.95% VDD, 1.05% VSS in `signoff`, at the format-table macros, with the slices' pins at 0.41% and 0.47% (run `make_signoff_r16`, the `ir` run after the slice's own) | slice 0.37%, 0.32%; top 4.25% and 5.00% in `signoff`, 1.11% and 1.31% in ours |
 | Tile turnaround | at most 11 cycles | 10 cycles | 10 cycles |
 | Throughput, 24-cycle read latency | at least 0.92 lines per cycle | 0.953 | 0.953 |
 | Cells, synthesis | planned 36,500 a slice, 12,500 top | 36,235 a slice, 12,131 top | the same netlists |
@@ -99,9 +103,7 @@ the ECO stage, writes the hand-off views (`make handoff`, below), runs
 (`make own-checks`: clock slew at every clock-tree pin, trunk-layer report,
 SLVT share, slice utilization and channel widths, flat timing and skew
 across the hierarchy with each slice's channel registers held within 30 ps
-of the top's mean clock arrival, the top's drop with each slice's supply pins cut at
-its straps, which stands in for the drop item of `signoff` while that stays
-open, and `make drc-standin-lxc`, which stands in for the
+of the top's mean clock arrival, and `make drc-standin-lxc`, which stands in for the
 `lxc:drc:rule/M4.W.3` row and passes only when every marker of a judged rule
 in the top's `drc` run is an M4.W.3 marker on one of the slice's via pads
 over a tile-buffer macro's supply pin), the scan shift simulation of every
@@ -165,53 +167,52 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 kit under
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | run table, run records and layout pictures |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the design of commit 22a6114. Its `make signoff` ran from a
-clean clone at 8 threads, with no step by hand (run `make_signoff_r15`).
-It ran end to end in 5 hours 48 minutes, on a machine whose cores take
-about twice as long as before, and ended with `make signoff: failed:
-signoff-lxc`, for the two `tool:` rows below. Every own script, the scan
-shift and the four-state simulation passed in it, as they had in a run by
-hand from a second checkout of the same commit on the run's databases,
-made while the top's sign-off went on (run record `make_signoff_r15`).
+Release 1.3 is the design of commit 9c31963 (run `make_signoff_r16`).
+Against release 1.2 it changes the slice's abstract alone: each supply strap
+is written as pieces of 5.4 um, the pitch of the slice's M5 straps, because
+the drop analysis of `signoff` feeds a block's current at the middle of each
+pin shape. The slice's database is that of run `make_signoff_r15`, a clean
+`make signoff` of release 1.2. Make redid the slice's views and the top from
+its floorplan on, in a copy of that run's build folder, and the steps of
+`make signoff` then ran side by side (run record `make_signoff_r16`). The
+top's final DEF equals release 1.2's apart from its header.
 
 | Step | Verdict |
 |---|---|
-| `make handoff`, both levels | views written, and the new SDC check passes at both levels |
+| `make handoff`, both levels | views written, and the SDC check passes at both levels |
 | `signoff` on `lxc_slice` | SIGNOFF PASS (27 passed) |
-| `signoff` on `lxc` | SIGNOFF OPEN: only `ir` and `drc` open, on their `tool:` rows (4.253% and 5.0046% drop, 2,976 M4.W.3 markers); 26 checks pass |
-| own scripts, both levels | all pass: clock slew, trunk share (95.3% at both levels), SLVT share, floorplan figures, flat timing and skew with the channel registers against the top's mean, our drop (1.16%, 1.36%) and the DRC stand-in (2,976 of 2,976 markers) |
+| `signoff` on `lxc`, beside the slice's run | SIGNOFF FAIL: `drc` open on its `tool:` row (2,976 M4.W.3 markers), and `levels` failed, as did the power, since the slice's report was missing when the run began; 26 checks pass |
+| `signoff` on `lxc`, `levels` after the slice's run | pass |
+| `signoff` on `lxc`, `power` and `ir` after the slice's run | pass, 512.5 mW, drop 0.95% and 1.05% |
+| own scripts, both levels | all pass: clock slew, trunk share (95.3% at both levels), SLVT share, floorplan figures, flat timing and skew with the channel registers against the top's mean, and the DRC stand-in (2,976 of 2,976 markers, on the top's first full run) |
 | scan shift on the final databases | pass, 8 chains in the slice and 5 at the top |
 | four-state reset simulation | pass, all three cases |
 
-Against release 1.1, release 1.2 changes only the hand-off SDC of the
-`shift` mode at both levels. It is now written from a session of its own,
-so it times the scan ports, where the earlier flow carried the functional
-false paths into it, and `make handoff` checks that. The routed databases
-do not depend on that change, and every figure that we compared equals
-release 1.1's. They were not compared byte for byte, because the databases
-of run `make_signoff_r14` are not on this build machine. `signoff run
---release` was not run for release 1.2. For release 1.1 it gave SIGNOFF PASS
-at the slice (29 passed, `lock` included) and SIGNOFF FAIL at the top (28
-passed), on the figures of the two `tool:` rows alone, since the release
-bars allow no open item.
+The top's full run started beside the slice's, while the slice's report
+folder was empty, so it gave each slice no power and judged the drop on
+16.5 mW. `power` and `ir` were therefore judged again once the slice's
+report was written, and that run's figures are the ones above. `signoff run
+--release` gave SIGNOFF PASS at the slice on the databases of release 1.2
+(29 passed, `lock` included), and was not run at the top, where the DRC
+row stays open and the release bars allow none.
 
 The hand-off views of both levels were written by the run under
 `build/handoff/`, as listed in the integration notes.
 
 ## Open items
 
-- `tool:` rows in `signoff/pending`: the top's drop, where `signoff` feeds
-  each slice pin at one point (4.253% and 5.0046%), and the top's DRC on the
-  slice's via pads over the tile-buffer macros, whose pins the deck does not
-  see inside the slice's GDS (2,976 M4.W.3 markers). Both were tried again
-  with `signoff` 1.6d in runs `top_tool_rows_retry`, `top_signoff_r9`,
-  `make_signoff_r11`, `top_ir_retry`, `make_signoff_r13`,
-  `make_signoff_r14` and `make_signoff_r15`, with the same results. Our own drop analysis
-  (`make ir-spread-lxc`, 1.16% and 1.36%) and `make drc-standin-lxc` stand
-  in for them and pass.
-- Thin margins in release 1.2: flat setup at SS is +3.1 ps, on the path from
+- The `tool:` row in `signoff/pending`: the top's DRC on the slice's via
+  pads over the tile-buffer macros, whose pins the deck does not see inside
+  the slice's GDS (2,976 M4.W.3 markers). It was tried again with `signoff`
+  1.6d in every sign-off run since `top_signoff_grid`, last in runs
+  `top_tool_rows_retry2` and `make_signoff_r16`, with the same result.
+  Drawing the macro's LEF pins into its cell of the slice's GDS cleared
+  M4.W.3 at the top, but broke the slice's own `drc` or `lvs` (run record
+  `make_signoff_r16`), so the cells stay empty. `make drc-standin-lxc`
+  stands in and passes.
+- Thin margins in release 1.3: flat setup at SS is +3.1 ps, on the path from
   the one reset pipeline register that synthesis keeps for all four spines
   (`u_spine3.u_reset_pipe.stage_n[1]`) to slice 3's `rst_n`, 286 um away;
   hold at FF is +3.65 ps in the slice and +3.7 ps flat; the trunk share
@@ -243,7 +244,8 @@ The hand-off views of both levels were written by the run under
   markers in run `slice_eco_hold` where the final database had none. The
   step logs give the final count.
 
-Both columns of the table above describe releases: release 1.2 is commit
-22a6114 (run `make_signoff_r15`), release 1.0 commit b534c3c (run
-`make_signoff_r11`). Main after 22a6114 has changed only records and
-documents.
+Both columns of the table above describe releases: release 1.3 is commit
+9c31963 (run `make_signoff_r16`), release 1.0 commit b534c3c (run
+`make_signoff_r11`). Main after 9c31963 has changed records and documents,
+and no longer runs our own drop analysis, which stood in for the top's drop
+item of `signoff` until that passed.
