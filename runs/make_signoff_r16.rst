@@ -89,7 +89,7 @@ Results
      - 2,976 M4.W.3 (open, ``tool:``)
    * - top verdict
      - SIGNOFF OPEN, 26 passed
-     - second run alone: ``power`` and ``ir`` pass (512.5 mW, 0.95% and 1.05%); its verdict was not in when this record was written
+     - SIGNOFF OPEN, 27 passed (second run, alone)
    * - slice verdict
      - SIGNOFF PASS, 27 passed
      - SIGNOFF PASS, 27 passed
@@ -112,6 +112,19 @@ slice's run had emptied it. ``signoff run --only levels`` after the slice's
 run passed (1 of 1). Every other item of that run passed, with the figures
 of run ``make_signoff_r15`` (setup +13.4 ps at SS, hold +5.0 ps at FF,
 router markers none) but its power of 16.5 mW.
+
+The second run of the top, alone and after the slice's report was written
+(``make THREADS=14 signoff-lxc``, 05:31 to 06:26), ended::
+
+    PASS  ir           2 of 2 items passed, 1086 s
+    OPEN  drc          3 of 4 items passed, 3074 s
+            fail rule/M4.W.3: 2976 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN lxc (not signed off): 27 passed; open: drc; ...
+
+with 512.53 mW, setup +13.4 ps and hold +5.0 ps. Its figures equal those in
+``runs/signoff.csv`` from run ``make_signoff_r15``, which the record left
+unchanged.
 
 The own scripts all passed (clock slew at every corner and mode, trunk
 share 95.3% at both levels, SLVT share, floorplan figures, flat timing at SS

@@ -184,16 +184,15 @@ top's final DEF equals release 1.2's apart from its header.
 | `make handoff`, both levels | views written, and the SDC check passes at both levels |
 | `signoff` on `lxc_slice` | SIGNOFF PASS (27 passed) |
 | `signoff` on `lxc`, beside the slice's run | SIGNOFF FAIL: `drc` open on its `tool:` row (2,976 M4.W.3 markers), and `levels` failed, as did the power, since the slice's report was missing when the run began; 26 checks pass |
-| `signoff` on `lxc`, `levels` after the slice's run | pass |
-| `signoff` on `lxc`, `power` and `ir` after the slice's run | pass, 512.5 mW, drop 0.95% and 1.05% |
+| `signoff` on `lxc`, run again alone after the slice's run | SIGNOFF OPEN: only `drc` open, on its `tool:` row (2,976 M4.W.3 markers); 27 checks pass, `ir` at 0.95% and 1.05% with 512.5 mW |
 | own scripts, both levels | all pass: clock slew, trunk share (95.3% at both levels), SLVT share, floorplan figures, flat timing and skew with the channel registers against the top's mean, and the DRC stand-in (2,976 of 2,976 markers, on the top's first full run) |
 | scan shift on the final databases | pass, 8 chains in the slice and 5 at the top |
 | four-state reset simulation | pass, all three cases |
 
-The top's full run started beside the slice's, while the slice's report
-folder was empty, so it gave each slice no power and judged the drop on
-16.5 mW. `power` and `ir` were therefore judged again once the slice's
-report was written, and that run's figures are the ones above. `signoff run
+The top's first run started beside the slice's, while the slice's report
+folder was empty, so it gave each slice no power, judged the drop on
+16.5 mW and failed `levels`. The top was therefore judged again alone once
+the slice's report was written, and that run's verdict stands. `signoff run
 --release` gave SIGNOFF PASS at the slice on the databases of release 1.2
 (29 passed, `lock` included), and was not run at the top, where the DRC
 row stays open and the release bars allow none.
