@@ -123,8 +123,8 @@ The second run of the top, alone and after the slice's report was written
     SIGNOFF OPEN lxc (not signed off): 27 passed; open: drc; ...
 
 with 512.53 mW, setup +13.4 ps and hold +5.0 ps. Its figures equal those in
-``runs/signoff.csv`` from run ``make_signoff_r15``, which the record left
-unchanged.
+``runs/signoff.csv`` from run ``make_signoff_r15``, which this run's record wrote
+again with the same values.
 
 The own scripts all passed (clock slew at every corner and mode, trunk
 share 95.3% at both levels, SLVT share, floorplan figures, flat timing at SS
